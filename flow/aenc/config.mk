@@ -57,13 +57,14 @@ export ADDITIONAL_TYP_LIBS = $(SRAMS:%=$(VIEWS_DIR)/%_typ_1p20V_25C.lib) \
 export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/sg13g2_io.gds $(PLATFORM_DIR)/gds/bondpad_70x70.gds \
   $(SRAMS:%=$(PLATFORM_DIR)/gds/%.gds) $(QUANT_GDS)
 
-# Floorplan rules: strips at least 40 um apart, corridors of 100 um beside
-# the partition, and 52% cell utilization outside the notch, macros and halos
-# at the first synthesis of the complete RTL (23,464 cells, 377,395 um2).
-# The die grows in steps of 10 um. A halo is half the least gap between
-# strips, and each capture band holds ten rows between two halos.
+# Floorplan rules: strips at least 8 um apart, corridors of 90 um beside the
+# partition, and at most 52% cell utilization outside the notch, macros and
+# halos at the first synthesis of the complete RTL (23,464 cells, 377,395
+# um2). The die grows in steps of 10 um; at 3,050 um the north row binds and
+# the cells take 46.9%. Each capture band holds ten rows between two halos.
+# The corridors' blockage leaves 40% of their rows to buffers and stations.
 include $(LEVEL_DIR)/plan.mk
-export AENC_CORRIDOR_DENSITY = 20
+export AENC_CORRIDOR_DENSITY = 40
 export AENC_UTILIZATION = 52
 export AENC_CELL_AREA ?= 377395
 export MACRO_PLACE_HALO = 20 20
@@ -107,4 +108,4 @@ GDS_FINISH_FILES = $(LEVEL_DIR)/metal_fill.py
 
 # Placement: the pads drive and receive the ports, so no port buffers
 export DONT_BUFFER_PORTS = 1
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY = 0.70

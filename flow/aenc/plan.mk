@@ -2,9 +2,16 @@
 # follows from the hub that the top's macro columns leave
 
 export AENC_PLAN = $(PROJECT_ROOT)/flow/aenc/plan.tcl
-export AENC_STRIP_GAP = 40
-export AENC_CORRIDOR = 100
+# The north row's gaps carry only the north pads' 15 signals down to the
+# core, on Metal2 and Metal4; the supply straps pass above on TopMetal1 and
+# TopMetal2. Fifteen tracks at 0.48 um on one layer with clearance to both
+# strips need 8 um.
+export AENC_STRIP_GAP = 8
+export AENC_CORRIDOR = 90
 export AENC_CAPTURE_ROWS = 10
+# The 48 capture registers of a strip need 806 um of row, a little more
+# than the strip is wide
+export AENC_CAPTURE_REGION_ROWS = 2
 export AENC_DIE_STEP = 10
 
 # Strips of the west column and the band store of the east column

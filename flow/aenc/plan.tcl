@@ -161,29 +161,26 @@ proc plan_layout {die} {
   set tables_y [plan_ceil [expr {$y0 + $strip_height + $band}] $row_height]
   dict set place tables [list [plan_facing [dict get $macros tables] down] $x0 $tables_y]
 
-  # East column: band store under the capture band of S2, pins down to the
-  # masking logic; output buffer level with the capture band of S4, pins down
-  # to the packer and the output port between it and the notch, which leaves
-  # the bay east of S4 open to the north
+  # East column: output buffer under S2, pins up into the capture band that
+  # it shares with S2, where the packer and the output port stand; band store
+  # one halo below it, pins down to the masking and transform logic in the
+  # channel under it; transform store on the bay above the notch, flush east,
+  # pins up into the same channel. The transform, masking and their stores
+  # then share one channel that faces the partition's east pins, and the bay
+  # west of the transform store stays open to it.
   lassign [plan_hub $die $strip_width [dict get $width band]] west_edge east_edge
+  set obuf_y [plan_floor [expr {$north_y - $band - [dict get $height obuf]}] $row_height]
+  dict set place obuf [list [plan_facing [dict get $macros obuf] up] [expr {$x1 - [dict get $width obuf]}] $obuf_y]
   set band_x $east_edge
-  set band_y [plan_floor [expr {$north_y - $band - [dict get $height band]}] $row_height]
+  set band_y [plan_floor [expr {$obuf_y - $halo - [dict get $height band]}] $row_height]
   dict set place band [list [plan_facing [dict get $macros band] down] $band_x $band_y]
-  set obuf_y [plan_ceil [expr {$y0 + $strip_height + $band}] $row_height]
-  dict set place obuf [list [plan_facing [dict get $macros obuf] down] [expr {$x1 - [dict get $width obuf]}] $obuf_y]
 
-  # Transform store in the bay above the notch, flush with the core's east
-  # edge, pins up to the band that it shares with the output buffer. The hub
-  # above the partition is too low for it, and in the east column it drew
-  # masking and transform logic to both sides of the output buffer, whose
-  # routes past it then overflowed. Flush east, it leaves the way from the
-  # bay to the east corridor open.
   set xstore_x [plan_floor [expr {$x1 - [dict get $width xstore]}] $site_width]
   set xstore_y [plan_ceil [expr {$notch_y + $halo}] $row_height]
   dict set place xstore [list [plan_facing [dict get $macros xstore] up] $xstore_x $xstore_y]
   set xstore_top [expr {$xstore_y + [dict get $height xstore]}]
-  if {$xstore_top + $band > $obuf_y} {
-    error "u_xstore leaves [plan_um [expr {$obuf_y - $xstore_top}]] um under u_obuf, where the two need a capture band of [plan_um $band] um"
+  if {$xstore_top + 2 * $band > $band_y} {
+    error "the channel between u_xstore and u_band is [plan_um [expr {$band_y - $xstore_top}]] um, less than two capture bands"
   }
 
   # Partition between the west column and the east column, on the capture

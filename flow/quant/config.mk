@@ -44,9 +44,10 @@ export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds
 # take PARTITION_UTILIZATION percent of the core outside macros and halos.
 include $(PROJECT_ROOT)/flow/aenc/plan.mk
 export PARTITION_CELL_AREA = 217012
-export PARTITION_UTILIZATION = 52
+export PARTITION_UTILIZATION = 53
 export PARTITION_MARGIN = 4.8 3.78
-export MACRO_PLACE_HALO = 20 20
+# The spectrum stores fill the width less 10 um a side, which is their halo
+export MACRO_PLACE_HALO = 10 20
 export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/size.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
