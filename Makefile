@@ -13,7 +13,7 @@ include $(ROOT)/flow/$(LEVEL)/config.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all blocks block_finals synth floorplan place cts grt route final clocks checks equivalence abstract route_trial image ci clean FORCE
+.PHONY: all blocks block_finals synth floorplan place cts grt route eco final clocks checks equivalence abstract route_trial image ci clean FORCE
 .DEFAULT_GOAL := all
 all: place
 
@@ -210,6 +210,44 @@ $(BUILD_DIR)/grt.overflow: $(STAMPS)/grt_overflow.sha
 
 $(STAMPS)/route.sha: $(BUILD_DIR)/grt.overflow
 
+# ECO on the routed database: the hold cells on paths that still miss setup
+# come out, as far as every hold slack in both modes at the fast and typical
+# corners allows, and the nets that change are routed again. The typical
+# corner reads the slow corner's extraction, which is nominal.
+
+ECO_DIR = $(BUILD_DIR)/eco
+ECO_FILES = $(ROOT)/flow/common/eco_timing.tcl $(ROOT)/flow/common/eco_select.py $(ROOT)/flow/common/eco_apply.tcl \
+  $(ROOT)/flow/common/route_layers.tcl $(ROOT)/flow/common/write_def.tcl
+ECO_HOLD_VIEWS = $(foreach mode,func shift,$(foreach corner,fast typ,$(mode)_$(corner)))
+eco_sdc = $(if $(filter func,$(1)),$(SDC_FILE),$(SHIFT_SDC))
+eco_spef = $(BUILD_DIR)/route_$(if $(filter fast,$(1)),fast,slow).spef
+eco_timing = CORNER_LIBS="$(call corner_libs,$(2))" STAGE_DB=$(BUILD_DIR)/route.odb MODE_SDC=$(call eco_sdc,$(1)) \
+  STAGE_SPEF=$(call eco_spef,$(2)) $(PNR_RUN) $(ROOT)/flow/common/eco_timing.tcl
+eco_hold = ECO_STEP=hold ECO_CANDIDATES=$(ECO_DIR)/setup.txt ECO_OUT=$(ECO_DIR)/hold_$(1)_$(2).txt $(call eco_timing,$(1),$(2))
+
+eco: $(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco.rpt
+
+$(STAMPS)/eco.sha: $(BUILD_DIR)/route.odb $(BUILD_DIR)/route.rpt FORCE
+	@$(STAMP) $@ $(BUILD_DIR)/route.odb $(BUILD_DIR)/route.sdc $(BUILD_DIR)/route_slow.spef $(BUILD_DIR)/route_fast.spef \
+	  $(MODE_SDCS) $(ECO_FILES) $(LEVEL_FILES) --setting "$(SHIFT_SDC) $(HOLD_SLACK_MARGIN) $(TOOL_VERSIONS)"
+
+$(BUILD_DIR)/eco.odb: $(STAMPS)/eco.sha
+	@rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)
+	$(call logged,eco_setup,ECO_STEP=setup ECO_OUT=$(ECO_DIR)/setup.txt $(call eco_timing,func,slow))
+	$(call logged,eco_hold_func_fast,$(call eco_hold,func,fast))
+	$(call logged,eco_hold_func_typ,$(call eco_hold,func,typ))
+	$(call logged,eco_hold_shift_fast,$(call eco_hold,shift,fast))
+	$(call logged,eco_hold_shift_typ,$(call eco_hold,shift,typ))
+	python3 $(ROOT)/flow/common/eco_select.py --setup $(ECO_DIR)/setup.txt \
+	  --hold $(ECO_HOLD_VIEWS:%=$(ECO_DIR)/hold_%.txt) --hold-margin $(HOLD_SLACK_MARGIN) \
+	  --out $(ECO_DIR)/cells.txt --report $(ECO_DIR)/select.rpt
+	$(call logged,eco_apply,CORNER_LIBS="$(call corner_libs,slow)" STAGE_DB=$(BUILD_DIR)/route.odb STAGE_OUT=$(ECO_DIR)/eco.odb ECO_CELLS=$(ECO_DIR)/cells.txt \
+	  ECO_DRC=$(ECO_DIR)/drc.rpt $(PNR_RUN) $(ROOT)/flow/common/eco_apply.tcl)
+	@cp $(BUILD_DIR)/route.sdc $(BUILD_DIR)/eco.sdc
+	$(call logged,eco_def,STAGE_DB=$(ECO_DIR)/eco.odb STAGE_DEF=$(BUILD_DIR)/eco.def \
+	  STAGE_NETLIST=$(BUILD_DIR)/eco.v $(PNR_RUN) $(ROOT)/flow/common/write_def.tcl)
+	@cp $(ECO_DIR)/eco.odb $@
+
 # Final: the stock final step writes the database, DEF, netlist and SPEF.
 # The GDS merges the cells', macros' and blocks' layouts into the routed
 # design, and a level may finish it with a script of its own (GDS_FINISH),
@@ -217,13 +255,13 @@ $(STAMPS)/route.sha: $(BUILD_DIR)/grt.overflow
 
 final: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.rpt
 
-$(STAMPS)/final.sha: $(BUILD_DIR)/route.odb FORCE
-	@$(STAMP) $@ $(BUILD_DIR)/route.odb $(BUILD_DIR)/route.sdc $(PRE_FINAL_REPORT_TCL) $(POST_FINAL_REPORT_TCL) \
+$(STAMPS)/final.sha: $(BUILD_DIR)/eco.odb FORCE
+	@$(STAMP) $@ $(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco.sdc $(PRE_FINAL_REPORT_TCL) $(POST_FINAL_REPORT_TCL) \
 	  $(LEVEL_FILES) --setting "$(TOOL_VERSIONS)"
 
 $(BUILD_DIR)/final.odb: $(STAMPS)/final.sha
-	@cp $(BUILD_DIR)/route.odb $(STOCK_RESULTS)/5_route.odb
-	@cp $(BUILD_DIR)/route.sdc $(STOCK_RESULTS)/5_route.sdc
+	@cp $(BUILD_DIR)/eco.odb $(STOCK_RESULTS)/5_route.odb
+	@cp $(BUILD_DIR)/eco.sdc $(STOCK_RESULTS)/5_route.sdc
 	$(call logged,final,$(LEVEL_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
 	@for kind in sdc def v; do cp $(STOCK_RESULTS)/6_final.$$kind $(BUILD_DIR)/final.$$kind || exit 1; done
 	@cp $(STOCK_RESULTS)/6_final.odb $@
@@ -249,6 +287,8 @@ REPORT_TREE_grt = 1
 REPORT_WIRES_grt = global_routing
 REPORT_TREE_route = 1
 REPORT_WIRES_route = extraction
+REPORT_TREE_eco = 1
+REPORT_WIRES_eco = extraction
 REPORT_TREE_final = 1
 REPORT_WIRES_final = extraction
 

@@ -1,0 +1,67 @@
+# ECO timing at one corner in one mode, on the routed stage and its extracted
+# parasitics. ECO_STEP setup lists the hold cells on every path that misses
+# setup; ECO_STEP hold gives, for each of those cells, the worst hold slack
+# of the paths through it and its own delay on that path.
+
+foreach lib $::env(CORNER_LIBS) { read_liberty $lib }
+read_db $::env(STAGE_DB)
+set ::clock_tree_built 1
+read_sdc $::env(MODE_SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(STAGE_SPEF)
+
+# Hold cells are the buffers and delay cells that hold repair inserted
+proc hold_cell {inst} {
+  if {![string match hold* [get_full_name $inst]]} { return 0 }
+  set master [get_property [get_property $inst liberty_cell] name]
+  return [regexp {^sg13g2_(buf|dlygate)} $master]
+}
+
+set out [open $::env(ECO_OUT) w]
+
+if {$::env(ECO_STEP) eq "setup"} {
+  set paths [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]
+  foreach path $paths {
+    set endpoint [get_full_name [get_property $path endpoint]]
+    set slack [get_property $path slack]
+    set previous ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      set inst [get_cells -quiet -of_objects $pin]
+      if {$inst ne "" && [hold_cell $inst] && [get_property $pin direction] eq "output"} {
+        puts $out [format "%s %.4f %s %.4f" $endpoint $slack [get_full_name $inst] [expr {$arrival - $previous}]]
+      }
+      set previous $arrival
+    }
+  }
+  puts "ECO setup: [llength $paths] endpoints miss setup"
+} elseif {$::env(ECO_STEP) eq "hold"} {
+  set cells {}
+  set channel [open $::env(ECO_CANDIDATES)]
+  foreach line [split [read $channel] \n] {
+    if {[llength $line] == 4} { lappend cells [lindex $line 2] }
+  }
+  close $channel
+  foreach name [lsort -unique $cells] {
+    set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+    set path [find_timing_paths -path_delay min -through $output -group_path_count 1]
+    if {[llength $path] == 0} {
+      puts $out "$name none 0"
+      continue
+    }
+    set previous ""
+    set delay ""
+    foreach point [get_property $path points] {
+      set arrival [get_property $point arrival]
+      if {[get_property $point pin] eq $output} { set delay [expr {$arrival - $previous}] }
+      set previous $arrival
+    }
+    if {$delay eq ""} { error "no delay of $name on its hold path" }
+    puts $out [format "%s %.4f %.4f" $name [get_property $path slack] $delay]
+  }
+  puts "ECO hold: [llength [lsort -unique $cells]] cells"
+} else {
+  error "unknown ECO_STEP $::env(ECO_STEP)"
+}
+close $out
