@@ -3,10 +3,13 @@
 
 import argparse
 import fnmatch
+import math
 import os
 import re
+import shlex
 import subprocess
 import sys
+import tempfile
 import tomllib
 from collections import defaultdict
 from pathlib import Path
@@ -46,7 +49,7 @@ def flow_settings(config, names):
         raise Unreadable("FLOW_HOME is not set, so the flow settings cannot be read")
     script = "".join(f"$(info {name}=$({name}))\n" for name in names) + "show: ;\n"
     result = subprocess.run(["make", "--no-print-directory", "-s", "-f", str(config), "-f", "-", "show"],
-                            input=script, capture_output=True, text=True, cwd=ROOT)
+                            input=script, capture_output=True, text=True, cwd=ROOT, timeout=120)
     if result.returncode != 0:
         raise Unreadable(f"make could not read {config}: {result.stderr.strip()[:300]}")
     settings = {}
@@ -269,10 +272,6 @@ def overlap(first, second):
     return width * height if width > 1e-6 and height > 1e-6 else 0.0
 
 
-def grown(box, margin):
-    return (box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin)
-
-
 def side_of(point, die):
     distances = {"west": point[0] - die[0], "east": die[2] - point[0],
                  "south": point[1] - die[1], "north": die[3] - point[1]}
@@ -288,6 +287,122 @@ def listing(names, most=4):
     names = [plain(name) for name in names]
     shown = ", ".join(names[:most])
     return shown + (f" and {len(names) - most} more" if len(names) > most else "")
+
+
+# Layout database. The DEF carries neither the core area nor the notch's
+# obstructions after routing, so these come from the database that the DEF
+# was written from, with the macros to show that the two are one layout.
+
+QUERY = """read_db {odb}
+set block [ord::get_db_block]
+puts "query dbu [$block getDbUnitsPerMicron]"
+foreach {{name box}} [list die [$block getDieArea] core [$block getCoreArea]] {{
+  puts "query $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}}
+foreach obstruction [$block getObstructions] {{
+  set box [$obstruction getBBox]
+  puts "query obstruction [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}}
+set count 0
+foreach inst [$block getInsts] {{
+  incr count
+  if {{![[$inst getMaster] isBlock]}} continue
+  set box [$inst getBBox]
+  puts "query macro [list [$inst getName]] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}}
+puts "query instances $count"
+puts "query end"
+"""
+
+
+def database_outlines(odb, layout, library, run):
+    """Die, core, obstructions and macro outlines in um, from the layout database."""
+    if not odb.is_file():
+        raise Unreadable(f"no layout database {odb}")
+    with tempfile.TemporaryDirectory() as folder:
+        script = Path(folder) / "outlines.tcl"
+        script.write_text(QUERY.format(odb=odb.resolve()))
+        try:
+            result = subprocess.run(shlex.split(run) + [str(script)], capture_output=True, text=True,
+                                    cwd=folder, timeout=600)
+        except subprocess.TimeoutExpired:
+            raise Unreadable(f"the query of {odb} timed out")
+    lines = [line.split(maxsplit=1) for line in result.stdout.splitlines() if line.startswith("query ")]
+    if result.returncode != 0 or not lines or lines[-1] != ["query", "end"]:
+        raise Unreadable(f"the query of {odb} ended early: {(result.stdout + result.stderr).strip()[-300:]}")
+    found = {"obstructions": [], "macros": {}}
+    dbu = None
+    for _, text in lines[:-1]:
+        key, _, rest = text.partition(" ")
+        fields = rest.split()
+        try:
+            if key == "dbu":
+                dbu = int(fields[0])
+            elif key in ("die", "core"):
+                found[key] = tuple(int(value) / dbu for value in fields)
+            elif key == "obstruction":
+                found["obstructions"].append((fields[0], tuple(int(value) / dbu for value in fields[1:])))
+            elif key == "macro":
+                name, *box = rest.rsplit(maxsplit=4)
+                found["macros"][name.strip("{}")] = tuple(int(value) / dbu for value in box)
+            elif key == "instances":
+                found["instances"] = int(fields[0])
+            else:
+                raise ValueError(key)
+        except (ValueError, TypeError, IndexError):
+            raise Unreadable(f"the query of {odb} gave an unparsed line: {text}")
+    if "die" not in found or "core" not in found or "instances" not in found:
+        raise Unreadable(f"the query of {odb} gave no die, core or instance count")
+
+    # The same layout as the DEF
+    macros = {plain(name): box_of(component, library.master(component["master"]))
+              for name, component in layout.components.items()
+              if component["at"] and library.master(component["master"])["class"].startswith("BLOCK")}
+    queried = {plain(name): box for name, box in found["macros"].items()}
+    differences = []
+    if not same_box(found["die"], layout.die):
+        differences.append(f"die {shown_box(layout.die)} against {shown_box(found['die'])}")
+    if found["instances"] != len(layout.components):
+        differences.append(f"{len(layout.components)} instances against {found['instances']}")
+    for name in sorted(set(macros) | set(queried)):
+        if not same_box(macros.get(name), queried.get(name)):
+            differences.append(f"{name} at {shown_box(macros.get(name))} against {shown_box(queried.get(name))}")
+    if differences:
+        raise Unreadable(f"{odb} holds another layout than {layout.path} with the LEF views read: "
+                         + "; ".join(differences[:4]))
+    return found
+
+
+def same_box(first, second):
+    return first is not None and second is not None and all(abs(a - b) < 1e-3 for a, b in zip(first, second))
+
+
+def shown_box(box):
+    return "none" if box is None else "({:.2f}, {:.2f}) to ({:.2f}, {:.2f})".format(*box)
+
+
+def union_area(rects):
+    """Area of a union of boxes, on the grid of their own edges."""
+    xs = sorted({x for rect in rects for x in (rect[0], rect[2])})
+    ys = sorted({y for rect in rects for y in (rect[1], rect[3])})
+    area = 0.0
+    for left, right in zip(xs, xs[1:]):
+        for bottom, top in zip(ys, ys[1:]):
+            if any(rect[0] <= left and right <= rect[2] and rect[1] <= bottom and top <= rect[3] for rect in rects):
+                area += (right - left) * (top - bottom)
+    return area
+
+
+def on_grid(value, origin, step, rounding):
+    steps = (value - origin) / step
+    if abs(steps - round(steps)) < 1e-6:
+        steps = round(steps)
+    return origin + rounding(steps) * step
+
+
+def clipped(box, frame):
+    box = (max(box[0], frame[0]), max(box[1], frame[1]), min(box[2], frame[2]), min(box[3], frame[3]))
+    return box if box[0] < box[2] and box[1] < box[3] else None
 
 
 # Judgement
@@ -344,35 +459,77 @@ def judge_layers(report, targets, settings, library, layout):
     report.item("layers/supplies", not high_supply, f"supply shapes above {supply_max}: {listing(high_supply) or 'none'}")
 
 
-def judge_utilization(report, targets, library, layout, twins):
+def judge_utilization(report, targets, library, layout, twins, settings, database):
+    """Cells over the core less the notch and every macro with its halo, at the
+    first synthesis and as placed."""
     planned = targets["utilization"]
-    row_area = 0.0
-    for site, count_x, count_y, step_x, step_y in layout.rows:
-        if site not in library.sites:
-            raise Unreadable(f"no LEF gives the site {site}")
-        width, height = library.sites[site]
-        row_area += count_x * count_y * width * height
-    if row_area <= 0:
-        raise Unreadable(f"{layout.path} has no rows")
-    cell_area = scan_growth = 0.0
+    core = database["core"]
+    halo_x, halo_y = (float(value) for value in settings["MACRO_PLACE_HALO"].split())
+    unknown = {site for site, *_ in layout.rows if site not in library.sites}
+    if unknown:
+        raise Unreadable(f"no LEF gives the site {', '.join(sorted(unknown))}")
+    sites = {library.sites[site] for site, *_ in layout.rows}
+    if len(sites) != 1:
+        raise Unreadable(f"{layout.path} has rows of {len(sites)} sites, where one is needed")
+    site_width, row_height = sites.pop()
+
+    # The notch is what every routing layer obstructs. Its obstructions stop
+    # half a row short of the rows above it, so its edges go out to the site
+    # and row grid of the core.
+    layers = defaultdict(set)
+    for layer, box in database["obstructions"]:
+        layers[box].add(layer)
+    notches = []
+    for box, covered in layers.items():
+        if covered != set(library.layers):
+            continue
+        box = clipped(box, core)
+        if box is None:
+            continue
+        notches.append((on_grid(box[0], core[0], site_width, math.floor),
+                        on_grid(box[1], core[1], row_height, math.floor),
+                        on_grid(box[2], core[0], site_width, math.ceil),
+                        on_grid(box[3], core[1], row_height, math.ceil)))
+    if len(notches) != planned.get("notches", 0):
+        raise Unreadable(f"the layout has {len(notches)} regions that every layer obstructs, "
+                         f"planned {planned.get('notches', 0)}")
+
+    halos = [clipped((box[0] - halo_x, box[1] - halo_y, box[2] + halo_x, box[3] + halo_y), core)
+             for box in database["macros"].values()]
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    free_area = core_area - union_area(notches + [halo for halo in halos if halo])
+    if free_area <= 0:
+        raise Unreadable("the macros and the notch leave the core no area")
+
+    first_area = float(settings[planned["first_area"]])
+    placed_area = scan_growth = 0.0
     for component in layout.components.values():
         master = library.master(component["master"])
         if not is_standard(master):
             continue
         area = master["width"] * master["height"]
-        cell_area += area
+        placed_area += area
         if component["master"] in twins:
             twin = library.master(twins[component["master"]])
             scan_growth += area - twin["width"] * twin["height"]
-    placed = 100.0 * cell_area / row_area
-    start = 100.0 * (cell_area - scan_growth) / row_area
+    first = 100.0 * first_area / free_area
+    placed = 100.0 * placed_area / free_area
+    synthesized = 100.0 * (placed_area - scan_growth) / free_area
     limit = planned["start_pct"] + planned["tolerance_pct"]
-    report.item("utilization", start <= limit,
-                f"{start:.1f}% of {row_area:.0f} um2 of rows with scan flip-flops counted as plain ones, "
-                f"at most {limit:g}% ({placed:.1f}% as placed, scan adds {scan_growth:.0f} um2)")
+
+    outline = (f"{free_area:.0f} um2: the core of {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um"
+               + "".join(f", less a notch of {box[2] - box[0]:.2f} x {box[3] - box[1]:.2f} um" for box in notches)
+               + f", less {len(halos)} macros with halos of {halo_x:g} x {halo_y:g} um")
+    report.item("utilization/first", first <= planned["start_pct"] + 1e-9,
+                f"{first:.1f}% at the first synthesis ({planned['first_area']} {first_area:.0f} um2) over {outline}; "
+                f"at most {planned['start_pct']:g}%")
+    report.item("utilization/placed", synthesized <= limit,
+                f"{placed:.1f}% as placed ({placed_area:.0f} um2) over the same {free_area:.0f} um2, "
+                f"{synthesized:.1f}% with the scan flip-flops counted as the plain ones that synthesis gave "
+                f"({scan_growth:.0f} um2 less); at most {limit:g}%")
 
 
-def judge_keepouts(report, targets, library, layout):
+def judge_keepouts(report, targets, library, layout, settings):
     rules = targets["keepouts"]
     cells, blocks = [], []
     for name, component in layout.components.items():
@@ -404,11 +561,12 @@ def judge_keepouts(report, targets, library, layout):
                         found[name] = area
         return found
 
-    halo = rules["halo_um"]
+    halo_x, halo_y = (float(value) for value in settings["MACRO_PLACE_HALO"].split())
     for name, box in blocks:
-        intruders = inside(grown(box, halo))
+        intruders = inside((box[0] - halo_x, box[1] - halo_y, box[2] + halo_x, box[3] + halo_y))
         report.item(f"keepouts/halo/{plain(name)}", not intruders,
-                    f"cells within {halo:g} um of {plain(name)}: {listing(sorted(intruders)) or 'none'}")
+                    f"cells within the {halo_x:g} x {halo_y:g} um halo of {plain(name)}: "
+                    f"{listing(sorted(intruders)) or 'none'}")
 
     if "notch" in rules:
         left, bottom, right, top = layout.die
@@ -684,6 +842,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("level")
     parser.add_argument("--def", dest="def_path", help="placed DEF, by default the one that the targets name")
+    parser.add_argument("--odb", help="layout database that the DEF was written from, by default the one beside it")
     parser.add_argument("--partition-def", action="append", default=[], metavar="LEVEL=DEF",
                         help="placed DEF of a partition whose chains the level's include")
     parser.add_argument("--targets", default=str(ROOT / "scripts/targets.toml"))
@@ -699,17 +858,22 @@ def main():
         targets = all_targets[options.level]
         twins = all_targets["scan_twins"]
 
-        names = ["TECH_LEF_FILE", "CELL_LEF_FILE", "ADDITIONAL_LEFS", "MAX_ROUTING_LAYER"] + list(targets.get("settings", {}))
+        names = ["TECH_LEF_FILE", "CELL_LEF_FILE", "ADDITIONAL_LEFS", "MAX_ROUTING_LAYER", "MACRO_PLACE_HALO",
+                 targets["utilization"]["first_area"]] + list(targets.get("settings", {}))
         settings = flow_settings(ROOT / targets["config"], names)
+        layout_run = flow_settings(ROOT / "tools/tools.mk", ["PNR_RUN"])["PNR_RUN"]
         library = Library()
         for path in [settings["TECH_LEF_FILE"], settings["CELL_LEF_FILE"]] + settings["ADDITIONAL_LEFS"].split():
             library.read(path)
 
-        layout = Layout(ROOT / (options.def_path or targets["def"]))
+        def_path = ROOT / (options.def_path or targets["def"])
+        layout = Layout(def_path)
+        database = database_outlines(Path(options.odb) if options.odb else def_path.with_suffix(".odb"),
+                                     layout, library, layout_run)
         given = dict(entry.split("=", 1) for entry in options.partition_def)
         judge_settings(report, targets, settings)
-        judge_utilization(report, targets, library, layout, twins)
-        judge_keepouts(report, targets, library, layout)
+        judge_utilization(report, targets, library, layout, twins, settings, database)
+        judge_keepouts(report, targets, library, layout, settings)
         judge_pins(report, targets, layout)
         judge_macros(report, targets, library, layout)
         judge_scan(report, targets, library, layout, twins, partition_chains(options.level, all_targets, library, given))
