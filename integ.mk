@@ -140,8 +140,8 @@ $(INTEG_DIR)/flat_timing.pass: $(INTEG_TIMING_REPORTS) $(ROOT)/scripts/flat_timi
 
 # Static IR drop of each level at the typical corner, fed by the chip's
 # supply pads and by the partition's own supply pins, against the shares of
-# the plan. A full sign-off run's figures take the place of these where it
-# has them.
+# the plan. A full sign-off run of the same layout takes the place of these
+# in the verdict, and the split prints both.
 
 INTEG_IR = $(INTEG_DIR)/ir
 INTEG_IR_ACTIVITY ?= 0.1
@@ -150,21 +150,32 @@ INTEG_IR_SUPPLY = 1.2
 INTEG_SIGNOFF_aenc ?= $(ROOT)/build/signoff/aenc
 INTEG_SIGNOFF_quant ?= $(ROOT)/build/signoff/quant
 
-integ_ir = IR_LEVEL=$(1) IR_LEFS="$(INTEG_LEFS_$(1))" IR_DEF=$(INTEG_LAYOUT_$(1)) IR_SPEF=$(INTEG_DIR)/$(1)/level.spef \
-  IR_SDC=$(ROOT)/constraints/$(1)_func.sdc IR_ACTIVITY=$(INTEG_IR_ACTIVITY) IR_PAD_REACH=$(INTEG_IR_PAD_REACH) \
-  IR_SUPPLY=$(INTEG_IR_SUPPLY) IR_REPORT=$(INTEG_IR)/$(1).rpt
+integ_ir_libs_quant = $(call integ_libs,typ)
+integ_ir_libs_aenc = $(call integ_libs,typ) $(INTEG_ABSTRACT)/aenc_quant_typ.lib
 
-$(INTEG_IR)/quant.rpt: $(INTEG_DIR)/quant/level.spef $(ROOT)/scripts/ir_drop.tcl
-	@mkdir -p $(@D)
-	$(call integ_logged,ir_quant,$(call integ_ir,quant) IR_LIBS="$(call integ_libs,typ)" \
-	  $(INTEG_OPEN_RUN) $(ROOT)/scripts/ir_drop.tcl)
+# Instance powers, from a session with the timing views
+define integ_ir_power_rule
+$(INTEG_IR)/$(1).power: $(INTEG_DIR)/$(1)/level.spef $(ROOT)/constraints/$(1)_func.sdc $(ROOT)/scripts/ir_drop.tcl
+	@mkdir -p $$(@D)
+	$$(call integ_logged,ir_power_$(1),IR_STEP=power IR_LEVEL=$(1) IR_LIBS="$(integ_ir_libs_$(1))" \
+	  IR_LEFS="$(INTEG_LEFS_$(1))" IR_DEF=$(INTEG_LAYOUT_$(1)) IR_SPEF=$(INTEG_DIR)/$(1)/level.spef \
+	  IR_SDC=$(ROOT)/constraints/$(1)_func.sdc IR_ACTIVITY=$(INTEG_IR_ACTIVITY) IR_POWER=$$@ \
+	  $$(INTEG_OPEN_RUN) $(ROOT)/scripts/ir_drop.tcl)
+endef
+$(foreach level,aenc quant,$(eval $(call integ_ir_power_rule,$(level))))
+
+# The grid, solved on those powers alone
+integ_ir_grid = IR_STEP=grid IR_LEVEL=$(1) IR_LEFS="$(INTEG_LEFS_$(1))" IR_DEF=$(INTEG_LAYOUT_$(1)) \
+  IR_POWER=$(INTEG_IR)/$(1).power IR_PAD_REACH=$(INTEG_IR_PAD_REACH) IR_SUPPLY=$(INTEG_IR_SUPPLY) \
+  IR_REPORT=$(INTEG_IR)/$(1).rpt
+
+$(INTEG_IR)/quant.rpt: $(INTEG_IR)/quant.power $(ROOT)/scripts/ir_drop.tcl
+	$(call integ_logged,ir_quant,$(call integ_ir_grid,quant) $(INTEG_OPEN_RUN) $(ROOT)/scripts/ir_drop.tcl)
 
 # The partition's abstract has no power, so its own run's figure is drawn
 # at its instance
-$(INTEG_IR)/aenc.rpt: $(INTEG_DIR)/aenc/level.spef $(INTEG_IR)/quant.rpt $(ROOT)/scripts/ir_drop.tcl
-	@mkdir -p $(@D)
-	$(call integ_logged,ir_aenc,$(call integ_ir,aenc) \
-	  IR_LIBS="$(call integ_libs,typ) $(INTEG_ABSTRACT)/aenc_quant_typ.lib" IR_BLOCK=$(INTEG_BLOCK) \
+$(INTEG_IR)/aenc.rpt: $(INTEG_IR)/aenc.power $(INTEG_IR)/quant.rpt $(ROOT)/scripts/ir_drop.tcl
+	$(call integ_logged,ir_aenc,$(call integ_ir_grid,aenc) IR_BLOCK=$(INTEG_BLOCK) \
 	  IR_BLOCK_POWER=$$(awk '$$1 == "power_w" {print $$2}' $(INTEG_IR)/quant.rpt) \
 	  $(INTEG_OPEN_RUN) $(ROOT)/scripts/ir_drop.tcl)
 
@@ -178,11 +189,17 @@ $(INTEG_IR)/split.pass: $(INTEG_IR)/quant.rpt $(INTEG_IR)/aenc.rpt $(ROOT)/scrip
 	@touch $@
 
 # Bus plan: routed lengths and layers from both levels' DEF, stations traced
-# through the netlists and checked against the RTL, setup slack from a flat
-# session at the slow corner. doc/bus_plan.rst is replaced only when every
-# bus's stations match.
+# through the netlists and checked against the RTL, the quantizer's loop
+# against the RTL and the plan, setup slack from a flat session at the slow
+# corner. doc/bus_plan.rst is replaced only when every station matches and
+# both DEF files are the ones that the named sign-off runs judged.
 
 INTEG_BUS = $(INTEG_DIR)/bus
+
+# Runs of runs/runs.rst whose reports stand in build/signoff; a new
+# sign-off of either level needs its name here
+INTEG_RUN_aenc ?= S4
+INTEG_RUN_quant ?= S2
 
 define integ_nets_rule
 $(INTEG_BUS)/$(1)_nets.json: $(INTEG_LAYOUT_$(1)) $(INTEG_LAYOUT_quant) $(ROOT)/scripts/net_lengths.py
@@ -193,9 +210,9 @@ endef
 $(foreach level,aenc quant,$(eval $(call integ_nets_rule,$(level))))
 
 $(INTEG_BUS)/trace.json: $(INTEG_BUS)/aenc_nets.json $(INTEG_BUS)/quant_nets.json $(ROOT)/scripts/bus_plan.py \
-  $(ROOT)/rtl/aenc_core.sv $(ROOT)/rtl/aenc_quant.sv
+  $(wildcard $(ROOT)/rtl/aenc_*.sv) $(ROOT)/doc/plan.rst
 	python3 $(ROOT)/scripts/bus_plan.py trace --top $(INTEG_BUS)/aenc_nets.json --block $(INTEG_BUS)/quant_nets.json \
-	  --rtl $(ROOT)/rtl --queries $(INTEG_BUS)/queries.txt --out $@
+	  --rtl $(ROOT)/rtl --plan $(ROOT)/doc/plan.rst --queries $(INTEG_BUS)/queries.txt --out $@
 
 $(INTEG_BUS)/slacks.tsv: $(INTEG_BUS)/trace.json $(INTEG_TIMING)/flat_slow.rpt
 	$(call integ_logged,bus_slacks,$(call integ_session,flat,slow) INTEG_REPORT=$(INTEG_BUS)/flat_slow.rpt \
@@ -204,8 +221,10 @@ $(INTEG_BUS)/slacks.tsv: $(INTEG_BUS)/trace.json $(INTEG_TIMING)/flat_slow.rpt
 bus_plan: $(INTEG_BUS)/bus_plan.pass
 	@cmp -s $(INTEG_BUS)/bus_plan.rst $(ROOT)/doc/bus_plan.rst || cp $(INTEG_BUS)/bus_plan.rst $(ROOT)/doc/bus_plan.rst
 
-$(INTEG_BUS)/bus_plan.pass: $(INTEG_BUS)/trace.json $(INTEG_BUS)/slacks.tsv $(ROOT)/scripts/bus_plan.py
+$(INTEG_BUS)/bus_plan.pass: $(INTEG_BUS)/trace.json $(INTEG_BUS)/slacks.tsv $(ROOT)/scripts/bus_plan.py FORCE
 	@rm -f $@
 	python3 $(ROOT)/scripts/bus_plan.py write --trace $(INTEG_BUS)/trace.json --slacks $(INTEG_BUS)/slacks.tsv \
-	  --top-def $(INTEG_DEF_aenc) --block-def $(INTEG_DEF_quant) --out $(INTEG_BUS)/bus_plan.rst
+	  --signoff aenc=$(INTEG_SIGNOFF_aenc)/report.json,$(INTEG_LAYOUT_aenc),$(INTEG_RUN_aenc) \
+	  --signoff quant=$(INTEG_SIGNOFF_quant)/report.json,$(INTEG_LAYOUT_quant),$(INTEG_RUN_quant) \
+	  --out $(INTEG_BUS)/bus_plan.rst
 	@touch $@

@@ -1,14 +1,16 @@
 #!/usr/bin/env python3
 """Bus plan of the routed chip: each bus's routed length, layers, register
-stations and setup slack, with the stations held to the RTL's.
+stations and setup slack, with the stations held to the RTL's, and the
+quantizer's loop station by station.
 
-'trace' follows every bus through both levels' routed netlists and writes
-the path sets whose slack a flat timing session measures; 'write' turns the
-trace and those slacks into the generated table of doc/bus_plan.rst.
+'trace' follows every bus and the loop through both levels' routed netlists
+and writes the path sets whose slack a flat timing session measures; 'write'
+turns the trace and those slacks into the generated doc/bus_plan.rst.
 """
 
 import argparse
 import collections
+import hashlib
 import json
 import re
 import sys
@@ -148,6 +150,28 @@ BUSES = [
     {"name": "emit items", "signals": ["emit_g", "item_band", "item_sf"],
      "sources": [f"{PARTITION}/u_loopctl.best_g", f"{PARTITION}/u_loopctl.sf[*]"],
      "destinations": [f"{PARTITION}/u_emit.*"], "stations": []},
+]
+
+# The quantize-and-count loop, from the last spectrum address of a pass to
+# the first of the next. Each station's register follows the one before it
+# by exactly one cycle, so the stations after the first count the
+# turnaround. 'from' names what feeds a station when that is not the row
+# above, and 'to' what a station drives besides the next one.
+LOOP = [
+    {"step": "spectrum address, last word of a pass", "register": f"{PARTITION}/u_loopctl.tick",
+     "rtl": "aenc_loopctl.sv", "to": spectrum_store(["A_ADDR"])},
+    {"step": "store read", "register": f"{PARTITION}/read_data", "rtl": "aenc_quant.sv",
+     "from": spectrum_store(["A_DOUT"])},
+    {"step": "lanes: magnitude", "register": f"{PARTITION}/g_lane[*].u_lane.magnitude", "rtl": "aenc_quant_lane.sv"},
+    {"step": "lanes: product", "register": f"{PARTITION}/g_lane[*].u_lane.product", "rtl": "aenc_quant_lane.sv"},
+    {"step": "lanes: code length and error", "register": f"{PARTITION}/g_lane[*].u_lane.len",
+     "rtl": "aenc_quant_lane.sv"},
+    {"step": "bit count", "register": f"{PARTITION}/u_loopctl.bit_total", "rtl": "aenc_loopctl.sv"},
+    {"step": "loop controller: fit", "register": f"{PARTITION}/u_loopctl.fit", "rtl": "aenc_loopctl.sv"},
+    {"step": "next step decision", "register": f"{PARTITION}/u_loopctl.loop_end", "rtl": "aenc_loopctl.sv",
+     "also": [f"{PARTITION}/u_loopctl.mid"]},
+    {"step": "loop controller: next pass or emit", "register": f"{PARTITION}/u_loopctl.phase",
+     "rtl": "aenc_loopctl.sv", "to": spectrum_store(["A_ADDR"])},
 ]
 
 # Multi-bit signals between the RTL's instances that are not buses of the plan
@@ -513,6 +537,109 @@ def covered(signal, buses):
     return signal in NOT_BUSES
 
 
+def rtl_registers(path):
+    """Names that a module assigns with a nonblocking assignment"""
+    text = re.sub(r"//.*", "", path.read_text())
+    names = set()
+    for target in re.findall(r"(?:^|;|\bbegin\b|\belse\b)\s*(\{[^}]*\}|\w+(?:\s*\[[^\]]*\])?)\s*<=", text, re.M):
+        names.update(re.findall(r"\b([A-Za-z_]\w*)\b", re.sub(r"\[[^\]]*\]", "", target)))
+    return names
+
+
+def rtl_turnaround(folder):
+    text = (folder / "aenc_loopctl.sv").read_text()
+    match = re.search(r"localparam\s+int\s+PERIOD\s*=\s*PASS_CYCLES\s*\+\s*(\d+)\s*;", text)
+    if not match:
+        raise Unreadable("aenc_loopctl.sv gives no PERIOD of PASS_CYCLES plus a turnaround")
+    return int(match[1])
+
+
+def plan_turnaround(path):
+    text = " ".join(path.read_text().split())
+    match = re.search(r"The turnaround, from the last address cycle of a pass to the first of the next, is "
+                      r"exactly (\d+) cycles", text)
+    if not match:
+        raise Unreadable(f"{path} states no turnaround in cycles")
+    return int(match[1])
+
+
+def reach(design, starts, ends):
+    """Longest routed um from any driver of the start groups to any of the end
+    groups without a register between, or None"""
+    found = None
+    for start in starts:
+        for pin in design.drivers(start):
+            for end, (length, _, _) in design.reach_out(pin).items():
+                if end in ends and (found is None or length > found):
+                    found = length
+    return found
+
+
+def trace_loop(design, arguments):
+    """The loop's stations held to the routed netlists, the RTL and the plan"""
+    failures = []
+    rows = []
+    queries = []
+    registers = {}
+    for station in LOOP:
+        path = arguments.rtl / station["rtl"]
+        if path not in registers:
+            registers[path] = rtl_registers(path)
+        for name in [station["register"]] + station.get("also", []):
+            leaf = name.rsplit(".", 1)[-1].rsplit("/", 1)[-1]
+            if leaf not in registers[path]:
+                failures.append(f"loop: {shown(name)} is not a register of {station['rtl']}")
+            if not design.is_register(name):
+                failures.append(f"loop: {shown(name)} is no register group of the routed netlists")
+
+    def check(index, starts, ends, what):
+        starts = matching(design, starts, "loop station")
+        ends = matching(design, ends, "loop station")
+        length = reach(design, starts, ends)
+        if length is None:
+            failures.append(f"loop: {what} does not reach {', '.join(shown(end) for end in ends)} within one cycle")
+        key = f"loop#{index}"
+        for start in starts:
+            for pin in design.drivers(start):
+                queries.append(f"{key}\tthrough\t{pin}")
+        for end in ends:
+            for pin in design.data_inputs(end):
+                queries.append(f"{key}\tto\t{pin}")
+        return length, key
+
+    try:
+        for index, station in enumerate(LOOP):
+            row = {"step": station["step"], "register": station["register"], "also": station.get("also", []),
+                   "bits": sum(len(design.members.get(name, [])) for name in [station["register"]] +
+                               station.get("also", [])),
+                   "cycle": index, "hops": []}
+            if index > 0:
+                starts = station.get("from", [LOOP[index - 1]["register"]])
+                for end in [station["register"]] + station.get("also", []):
+                    length, key = check(f"{index}.{len(row['hops'])}", starts, [end],
+                                        ", ".join(shown(start) for start in starts))
+                    row["hops"].append({"to": end, "length": length, "key": key})
+            if "to" in station:
+                length, key = check(f"{index}.out", [station["register"]], station["to"], shown(station["register"]))
+                row["out"] = {"to": station["to"], "length": length, "key": key}
+            rows.append(row)
+    except Unreadable as problem:
+        failures.append(f"loop: {problem}")
+        return {"stations": rows, "turnaround": None}, [], failures
+
+    counted = len(LOOP) - 1
+    try:
+        wanted = {"the plan": plan_turnaround(arguments.plan), "the RTL": rtl_turnaround(arguments.rtl)}
+    except (OSError, Unreadable) as problem:
+        failures.append(f"loop: {problem}")
+        wanted = {}
+    for source, cycles in wanted.items():
+        if cycles != counted:
+            failures.append(f"loop: {counted} stations after the last address, {cycles} cycles of turnaround in "
+                            f"{source}")
+    return {"stations": rows, "turnaround": counted}, queries, failures
+
+
 def trace(arguments):
     try:
         top = json.loads(arguments.top.read_text())
@@ -558,8 +685,11 @@ def trace(arguments):
                 queries.append(f"{key}\tthrough\t{pin}")
             for pin in design.data_inputs(end):
                 queries.append(f"{key}\tto\t{pin}")
+    loop, loop_queries, loop_failures = trace_loop(design, arguments)
+    failures += loop_failures
+    queries += loop_queries
     arguments.queries.write_text("\n".join(queries) + "\n")
-    arguments.out.write_text(json.dumps({"buses": results, "failures": failures}, indent=1))
+    arguments.out.write_text(json.dumps({"buses": results, "loop": loop, "failures": failures}, indent=1))
     for failure in failures:
         print(f"bus plan: {failure}")
     print(f"bus plan: traced {len(results)} buses, {len(queries)} query pins")
@@ -605,6 +735,61 @@ def ends_text(names):
     return "; ".join(parts)
 
 
+def loop_text(loop, slacks):
+    """The loop's section of the document, one row a station"""
+    failures = []
+    if not loop or not loop["stations"] or loop["turnaround"] is None:
+        return [], ["loop: the trace holds no loop"]
+
+    def measured(hops):
+        lengths = [hop["length"] for hop in hops]
+        keys = [hop["key"] for hop in hops]
+        missing = [key for key in keys if slacks.get(key) is None]
+        if missing or None in lengths:
+            failures.append(f"loop: no route or no slack measured for {', '.join(missing) or keys[0]}")
+            return "-", "-"
+        return f"{max(lengths):.0f}", f"{min(slacks[key] for key in keys):.3f}"
+
+    stations = loop["stations"]
+    rows = []
+    for station in stations:
+        names = ", ".join(f"``{shown(name)}``" for name in [station["register"]] + station["also"])
+        hops = station["hops"] or [station["out"]]
+        length, slack = measured(hops)
+        cycle = str(station["cycle"]) if station["cycle"] else "0, not counted"
+        rows.append([cycle, station["step"], names, str(station["bits"]), length, slack])
+    closing = stations[-1].get("out")
+    back_length, back_slack = measured([closing]) if closing else ("-", "-")
+    if not closing:
+        failures.append("loop: the last station does not drive the spectrum address")
+    turnaround = loop["turnaround"]
+    lines = ["Quantize-and-count loop", "=======================", "",
+             "The quantizer's loop is a path of its own. A pass issues its last spectrum address in cycle 0, "
+             "and the next pass issues its first address once the stations below have each taken one cycle. "
+             "Every station is a register that the routed netlists hold, fed by the station above it with no "
+             "register between, and each is a register that the RTL assigns. The generator fails unless all of "
+             "this holds and the stations after cycle 0 add up to the turnaround that the plan and the RTL "
+             f"give, {turnaround} cycles. The workload run on the routed netlists must measure the same "
+             "``turnaround_cycles`` (``make turnaround``). The route is the longest routed way into the "
+             "station's register, and the slack is the worst setup slack at the slow corner on that way.", "",
+             ".. list-table:: Loop stations",
+             "   :header-rows: 1", "",
+             "   * - Cycle", "     - Step", "     - Register", "     - Bits", "     - Route (um)",
+             "     - Setup slack (ns)"]
+    for row in rows:
+        lines.append(f"   * - {row[0]}")
+        lines += [f"     - {cell}" for cell in row[1:]]
+    lines += ["",
+              f"In cycle 0 the address runs {rows[0][4]} um from ``{shown(stations[0]['register'])}`` to the "
+              f"store. The decision lands at the end of cycle {len(stations) - 2}, and in the cycle after it "
+              "the controller's "
+              f"``{shown(stations[-1]['register']).rsplit('.', 1)[-1]}`` register turns it into the next pass "
+              f"or the emit pass, whose first address reaches the store's pins again ({back_length} um, setup "
+              f"slack {back_slack} ns). The new step in ``mid`` reaches the lanes two cycles after that address, "
+              "together with the first word's magnitude.", ""]
+    return lines, failures
+
+
 def write(arguments):
     try:
         data = json.loads(arguments.trace.read_text())
@@ -616,6 +801,28 @@ def write(arguments):
         print(f"bus plan: cannot read the trace or the slacks: {problem}")
         return 1
     failures = list(data["failures"])
+    judged = []
+    for text in arguments.signoff:
+        try:
+            level, rest = text.split("=", 1)
+            report_path, layout, run = rest.split(",")
+            report = json.loads(Path(report_path).read_text())
+            used = hashlib.sha256(Path(layout).read_bytes()).hexdigest()
+        except (OSError, ValueError) as problem:
+            print(f"bus plan: cannot read the sign-off run {text}: {problem}")
+            return 1
+        judged_defs = {name: digest for name, digest in report.get("inputs", {}).items() if name.endswith(".def")}
+        if len(judged_defs) != 1:
+            failures.append(f"{level}: sign-off run {run} names {len(judged_defs)} DEF files")
+            continue
+        name, digest = next(iter(judged_defs.items()))
+        if digest != used:
+            failures.append(f"{level}: {layout} is not the {name} that sign-off run {run} judged")
+        what = "the chip's" if report.get("top") == "aenc_chip" else "the partition's"
+        judged.append(f"{what} ``{Path(name).name}`` of run {run} (SIGNOFF {report.get('verdict', 'unknown')})")
+    if not judged:
+        failures.append("no sign-off run names the layouts")
+    provenance = " and ".join(judged)
     rows = []
     short = []
     for bus in data["buses"]:
@@ -653,7 +860,7 @@ def write(arguments):
              "not this file.", "",
              "========", "Bus plan", "========", "",
              f"These are the buses of the routed chip that run further than {LONG_UM:.0f} um, measured on "
-             f"``{arguments.top_def.name}`` of the chip and ``{arguments.block_def.name}`` of the partition.", "",
+             f"the layouts that sign-off judged: {provenance}.", "",
              "A bus is named by its RTL signals. Its width counts the bits that carry it, which is the RTL "
              "width or less where bits are constant or unused. Its length is that of its longest route from "
              "a driving register or memory pin to the farthest register or memory pin that it feeds, along "
@@ -685,6 +892,9 @@ def write(arguments):
                   f"     - {names_text(found)}",
                   "     - " + str(sum(bus["station_registers"].get(name, 0) for name in found))]
     lines.append("")
+    loop_lines, loop_failures = loop_text(data.get("loop"), slacks)
+    failures += loop_failures
+    lines += loop_lines
     text = "\n".join(lines)
     arguments.out.write_text(text)
     for failure in failures:
@@ -700,13 +910,14 @@ def main():
     tracing.add_argument("--top", type=Path, required=True, help="routed nets of the chip (net_lengths.py)")
     tracing.add_argument("--block", type=Path, required=True, help="routed nets of the partition")
     tracing.add_argument("--rtl", type=Path, required=True, help="the RTL folder")
+    tracing.add_argument("--plan", type=Path, required=True, help="the specification, for the loop's turnaround")
     tracing.add_argument("--queries", type=Path, required=True)
     tracing.add_argument("--out", type=Path, required=True)
     writing = commands.add_parser("write")
     writing.add_argument("--trace", type=Path, required=True)
     writing.add_argument("--slacks", type=Path, required=True)
-    writing.add_argument("--top-def", type=Path, required=True)
-    writing.add_argument("--block-def", type=Path, required=True)
+    writing.add_argument("--signoff", action="append", default=[],
+                         help="LEVEL=REPORT_JSON,DEF,RUN: the sign-off run that judged the DEF read here")
     writing.add_argument("--out", type=Path, required=True)
     arguments = parser.parse_args()
     return trace(arguments) if arguments.command == "trace" else write(arguments)
