@@ -449,3 +449,6 @@ FORCE:
 
 # Continuous integration
 include $(ROOT)/ci.mk
+
+# Hand-off of the signed-off levels
+include $(ROOT)/handoff.mk
