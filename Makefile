@@ -212,18 +212,24 @@ $(STAMPS)/route.sha: $(BUILD_DIR)/grt.overflow
 
 # ECO on the routed database: the hold cells on paths that still miss setup
 # come out, as far as every hold slack in both modes at the fast and typical
-# corners allows, and the nets that change are routed again. The typical
-# corner reads the slow corner's extraction, which is nominal.
+# corners allows, drivers over their load or slew limit go up one size, and
+# the nets that change are routed again. The extraction is nominal, so the
+# slow corner reads it with 1.12 times the capacitance and the fast corner
+# with 0.88, as sign-off's corners do, and the typical corner as it is.
 
 ECO_DIR = $(BUILD_DIR)/eco
 ECO_FILES = $(ROOT)/flow/common/eco_timing.tcl $(ROOT)/flow/common/eco_select.py $(ROOT)/flow/common/eco_apply.tcl \
   $(ROOT)/flow/common/route_layers.tcl $(ROOT)/flow/common/write_def.tcl
 ECO_HOLD_VIEWS = $(foreach mode,func shift,$(foreach corner,fast typ,$(mode)_$(corner)))
+ECO_CAP_slow = 1.12
+ECO_CAP_fast = 0.88
+ECO_CAP_typ = 1
 eco_sdc = $(if $(filter func,$(1)),$(SDC_FILE),$(SHIFT_SDC))
-eco_spef = $(BUILD_DIR)/route_$(if $(filter fast,$(1)),fast,slow).spef
 eco_timing = CORNER_LIBS="$(call corner_libs,$(2))" STAGE_DB=$(BUILD_DIR)/route.odb MODE_SDC=$(call eco_sdc,$(1)) \
-  STAGE_SPEF=$(call eco_spef,$(2)) $(PNR_RUN) $(ROOT)/flow/common/eco_timing.tcl
+  STAGE_SPEF=$(ECO_DIR)/$(2).spef $(PNR_RUN) $(ROOT)/flow/common/eco_timing.tcl
 eco_hold = ECO_STEP=hold ECO_CANDIDATES=$(ECO_DIR)/setup.txt ECO_OUT=$(ECO_DIR)/hold_$(1)_$(2).txt $(call eco_timing,$(1),$(2))
+eco_scale = sed -e '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $(ECO_CAP_$(2)) PF/' $(BUILD_DIR)/route_$(1).spef > $(ECO_DIR)/$(2).spef \
+  && grep -q '^\*C_UNIT $(ECO_CAP_$(2)) PF$$' $(ECO_DIR)/$(2).spef
 
 eco: $(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco.rpt
 
@@ -233,7 +239,10 @@ $(STAMPS)/eco.sha: $(BUILD_DIR)/route.odb $(BUILD_DIR)/route.rpt FORCE
 
 $(BUILD_DIR)/eco.odb: $(STAMPS)/eco.sha
 	@rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)
-	$(call logged,eco_setup,ECO_STEP=setup ECO_OUT=$(ECO_DIR)/setup.txt $(call eco_timing,func,slow))
+	@$(call eco_scale,slow,slow) && $(call eco_scale,fast,fast) && $(call eco_scale,slow,typ) \
+	  || { echo "$(LEVEL): no '*C_UNIT 1 PF' line to scale in the route stage's SPEF"; exit 1; }
+	$(call logged,eco_setup,ECO_STEP=setup ECO_OUT=$(ECO_DIR)/setup.txt ECO_ELECTRICAL=$(ECO_DIR)/electrical.txt \
+	  $(call eco_timing,func,slow))
 	$(call logged,eco_hold_func_fast,$(call eco_hold,func,fast))
 	$(call logged,eco_hold_func_typ,$(call eco_hold,func,typ))
 	$(call logged,eco_hold_shift_fast,$(call eco_hold,shift,fast))
@@ -241,8 +250,9 @@ $(BUILD_DIR)/eco.odb: $(STAMPS)/eco.sha
 	python3 $(ROOT)/flow/common/eco_select.py --setup $(ECO_DIR)/setup.txt \
 	  --hold $(ECO_HOLD_VIEWS:%=$(ECO_DIR)/hold_%.txt) --hold-margin $(HOLD_SLACK_MARGIN) \
 	  --out $(ECO_DIR)/cells.txt --report $(ECO_DIR)/select.rpt
-	$(call logged,eco_apply,CORNER_LIBS="$(call corner_libs,slow)" STAGE_DB=$(BUILD_DIR)/route.odb STAGE_OUT=$(ECO_DIR)/eco.odb ECO_CELLS=$(ECO_DIR)/cells.txt \
-	  ECO_DRC=$(ECO_DIR)/drc.rpt $(PNR_RUN) $(ROOT)/flow/common/eco_apply.tcl)
+	$(call logged,eco_apply,CORNER_LIBS="$(call corner_libs,slow)" STAGE_DB=$(BUILD_DIR)/route.odb STAGE_OUT=$(ECO_DIR)/eco.odb \
+	  ECO_CELLS=$(ECO_DIR)/cells.txt ECO_ELECTRICAL=$(ECO_DIR)/electrical.txt ECO_DRC=$(ECO_DIR)/drc.rpt \
+	  $(PNR_RUN) $(ROOT)/flow/common/eco_apply.tcl)
 	@cp $(BUILD_DIR)/route.sdc $(BUILD_DIR)/eco.sdc
 	$(call logged,eco_def,STAGE_DB=$(ECO_DIR)/eco.odb STAGE_DEF=$(BUILD_DIR)/eco.def \
 	  STAGE_NETLIST=$(BUILD_DIR)/eco.v $(PNR_RUN) $(ROOT)/flow/common/write_def.tcl)

@@ -69,13 +69,19 @@ export AENC_UTILIZATION = 52
 export AENC_CELL_AREA ?= 377395
 export MACRO_PLACE_HALO = 20 20
 
+# Three delay cells, about 1.9 ns at the slow corner and 0.7 ns at the fast,
+# ahead of the spi_sclk clock mux in the functional mode (sclk_skew.tcl)
+export LEVEL_CTS_TCL = $(LEVEL_DIR)/sclk_skew.tcl
+export AENC_SCLK_DELAY_CELL = sg13g2_dlygate4sd3_1
+export AENC_SCLK_DELAY_CELLS = 3
+
 # Floorplan hooks
 export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/die.tcl
 export FOOTPRINT_TCL = $(LEVEL_DIR)/pads.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export TAPCELL_TCL = $(LEVEL_DIR)/rows.tcl
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
-LEVEL_HOOKS = $(AENC_PLAN_FILES) $(QUANT_SCAN)
+LEVEL_HOOKS = $(AENC_PLAN_FILES) $(QUANT_SCAN) $(LEVEL_CTS_TCL)
 
 # Scan flip-flops swapped in after the floorplan and stitched by location
 # after the first global placement. Each chain runs through the top's own

@@ -35,7 +35,7 @@ foreach role {win0 win1 win2 win3 win4 win5} {
     set net [$iterm getNet]
     if {$net eq "NULL"} continue
     foreach load [$net getITerms] {
-      if {[$load isInputSignal] && [[[$load getInst] getMaster] isSequential]} {
+      if {[$load isInputSignal] && [[[$load getInst] getMaster] findMTerm CLK] ne "NULL"} {
         lappend captures [$load getInst]
       }
     }
@@ -44,7 +44,7 @@ foreach role {win0 win1 win2 win3 win4 win5} {
   if {[llength $captures] == 0} {
     error "no capture register on the data outputs of [$inst getName]"
   }
-  if {[tcl::mathfunc::max {*}$pin_y] < [$box yCenter]} {
+  if {[tcl::mathfunc::max {*}$pin_y] < ([$box yMin] + [$box yMax]) / 2} {
     set top [expr {$row_base + [plan_floor [expr {[$box yMin] - $halo - $row_base}] $row_height]}]
     set region_box [list [$box xMin] [expr {$top - $depth}] [$box xMax] $top]
   } else {

@@ -5,6 +5,12 @@
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
+
+# A level's own step ahead of the repair, such as clock skew that it plans
+if {[info exists ::env(LEVEL_CTS_TCL)] && $::env(LEVEL_CTS_TCL) ne ""} {
+  source $::env(LEVEL_CTS_TCL)
+  detailed_placement
+}
 estimate_parasitics -placement
 
 repair_timing_helper

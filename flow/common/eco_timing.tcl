@@ -1,7 +1,8 @@
 # ECO timing at one corner in one mode, on the routed stage and its extracted
 # parasitics. ECO_STEP setup lists the hold cells on every path that misses
-# setup; ECO_STEP hold gives, for each of those cells, the worst hold slack
-# of the paths through it and its own delay on that path.
+# setup, and the drivers over their load or slew limit; ECO_STEP hold gives,
+# for each of those hold cells, the worst hold slack of the paths through it
+# and its own delay on that path.
 
 foreach lib $::env(CORNER_LIBS) { read_liberty $lib }
 read_db $::env(STAGE_DB)
@@ -36,6 +37,19 @@ if {$::env(ECO_STEP) eq "setup"} {
     }
   }
   puts "ECO setup: [llength $paths] endpoints miss setup"
+
+  # Drivers over their load or slew limit. Pad cells drive the board, whose
+  # load their Liberty limits leave out.
+  set electrical [open $::env(ECO_ELECTRICAL) w]
+  with_output_to_variable text { report_check_types -max_capacitance -max_slew -violators }
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> inst pin]} continue
+    set cell [get_cells -quiet $inst]
+    if {$cell eq ""} continue
+    if {[string match sg13g2_IOPad* [get_property [get_property $cell liberty_cell] name]]} continue
+    puts $electrical $inst
+  }
+  close $electrical
 } elseif {$::env(ECO_STEP) eq "hold"} {
   set cells {}
   set channel [open $::env(ECO_CANDIDATES)]
