@@ -607,40 +607,69 @@ between strips.
    edge outside the core                 337.5 um (seal ring 70, bond pad 70,
                                          pad cell 180, margin 17.5)
    strip                                 784.48 x 626.7 um
-   north row, three strips, 40 um gaps   2,434 um, so the die is at least 3.11 mm
+   north row, three strips, 8 um gaps    2,369 um, so the die is at least
+                                         3,044 um, 3,050 um in 10 um steps
    notch                                 south-east quarter of each side
    pads                                  16 sites a side, eight empty in the notch
    ====================================  =======================================
 
-The die is the smallest square that fits the north row and gives 52%
-utilization outside the notch, macros and halos at the first synthesis. The
-north row binds: at the first synthesis the top's cells fill 38% of that area,
-so the die is 3.11 mm and the core 2,434.56 x 2,430.54 um with a 440 x 438 um
-notch.
+The die is the smallest square, in 10 um steps, that fits the north row and
+gives at most 52% utilization of the core left by the notch, macros and halos
+at the first synthesis (377,395 um2 of top-level cells). The north row binds.
+Its gaps carry only the 15 signals of the north pads down to the core, on
+Metal2 and Metal4, because the supply straps pass above on TopMetal1 and
+TopMetal2. Fifteen tracks at 0.48 um with clearance to both strips need 8 um,
+so the row needs 2,369.44 um and the die is 3,050 um (9,302,500 um2). The core
+is then 2,374.56 x 2,370.06 um with a 425.28 x 423.36 um notch, the gaps are
+10.56 um, and the cells fill 46.9% of the 805,168 um2 left to them.
+
+.. table:: Sizing at the first synthesis
+
+   ==========================  ============  ============
+   figure                      3,110 um die  3,050 um die
+   ==========================  ============  ============
+   north row gaps              40 um         10.56 um
+   corridors beside partition  100 um        90 um
+   partition                   665 x 915 um  625 x 953 um
+   area left to cells          997,692 um2   805,168 um2
+   utilization, first synth.   37.8%         46.9%
+   ==========================  ============  ============
 
 .. table:: Macro placement
 
-   ========================  =================================  =========
-   macro                     place                              pins
-   ========================  =================================  =========
-   ``u_win0`` to ``u_win2``  north edge, 40 um gaps             down (R0)
-   ``u_win5``                west edge above ``u_win3``         down (R0)
-   ``u_win3``, ``u_win4``    south edge west of the notch       up (MX)
-   ``u_tables``              foot of the west channel           down (R0)
-   ``u_band``                east edge, north of the hub        down (R0)
-   ``u_obuf``                east edge, beside the output pads  down (R0)
-   ``u_xstore``              bay above the notch, east edge     up (MX)
-   ``u_quant``               hub centre                         -
-   ========================  =================================  =========
+   ========================  ==========================================  ==========
+   macro                     place                                       pins
+   ========================  ==========================================  ==========
+   ``u_win0`` to ``u_win2``  north edge, 10.56 um gaps                   down (R0)
+   ``u_win5``                west edge under the capture band of S0      down (R0)
+   ``u_win3``, ``u_win4``    south edge west of the notch                up (MX)
+   ``u_tables``              foot of the west channel                    down (R0)
+   ``u_obuf``                east edge under S2, sharing S2's band       up (MX)
+   ``u_band``                one halo under ``u_obuf``                   down (R0)
+   ``u_xstore``              bay above the notch, east edge              up (MX)
+   ``u_quant``               hub centre                                  -
+   ========================  ==========================================  ==========
 
 The hub between the west column (``u_win5``, ``u_tables``) and the east column
-(``u_band``, ``u_obuf``) is 865.6 um wide. Less two corridors of 100 um this
-leaves the partition 665.28 um, and 52% utilization of its first synthesis at
-LANES = 2 (217,012 um2 of cells, two 256x48 macros with 20 um halos) makes it
-914.76 um tall. ``u_xstore`` then has no room above the partition, which leaves
-104 um where it needs 139, so it stands in the bay above the notch. The layout
-scripts in flow/aenc/ and flow/quant/ derive every figure here from these
-rules.
+(``u_obuf``, ``u_band``) is 805.6 um wide. Less two corridors of 90 um this
+leaves the partition 625.44 um, and 53% utilization of its first synthesis at
+LANES = 2 (217,012 um2 of cells, two 256x48 macros with 10 x 20 um halos)
+makes it 952.56 um tall, which just fits between the capture bands of the
+north and south rows. The partition starts one point above the chip's 52% for
+that reason.
+
+The east column keeps the transform, masking and their stores in one channel.
+The band store's pins face down into it, the transform store's pins face up
+into it from the bay above the notch, and the partition's spectrum, threshold
+and output pins face it across the east corridor. The output buffer stands
+above the band store, with its pins in the capture band that it shares with
+S2, where the packer and the output port sit next to the upper output pads.
+
+Each strip's 48 capture registers are held by a placement region of two rows
+along its pins, found as the loads of its read data pins. The layout scripts
+in flow/aenc/ and flow/quant/ derive every figure here from these rules.
+Three other arrangements at this die were placed and globally routed first,
+and failed (runs/floorplan.rst).
 
 Power
 =====

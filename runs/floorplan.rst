@@ -1,0 +1,83 @@
+==========================
+Floorplan at the outline
+==========================
+
+The locked limits give the chip a die of at most 9,315,000 um2, the outline
+that 52% starting utilization implies. Run R3's die of 3,110 um (9,672,100 um2)
+was set by the north row of three strips with 40 um gaps, and its cells took
+37.8% of the area left to them. The gaps carry only the north pads' 15 signals
+down to the core, on Metal2 and Metal4, since the supply straps pass above on
+TopMetal1 and TopMetal2. An 8 um gap holds those 15 tracks, so the row needs
+2,369.44 um and the die 3,050 um (9,302,500 um2), which meets the goal. At that
+die the hub between the macro columns is 805.6 um, so the partition narrows to
+625.44 um to keep 90 um corridors, and grows to 952.56 um at 53% of its first
+synthesis.
+
+Every arrangement below is at this die, placed and globally routed from the
+same netlist with four threads, and drawn to scale by flow/aenc/drawing.tcl.
+The capture regions hold each strip's 48 capture registers in the rows at its
+pins. Figures are from build/{a1,d1,e1,e3,e4}/aenc, slack at the slow corner
+with OCV and 0.35 ns uncertainty.
+
+.. table:: Arrangements at 3,050 um
+
+   =====  =================================================  =========  =========  ============  ============  =========
+   run    arrangement                                        cells of   place WNS  first route   final global  result
+                                                             free area  ns         overflow      overflow
+   =====  =================================================  =========  =========  ============  ============  =========
+   A1     R3's columns: band store and output buffer in the  47.7%      +1.034     55,399 to 16  1,366         failed
+          east column, transform store in the notch bay
+   D1     S5 turned up to share S0's band, tables under S5   46.8%      +0.169     75,603 to     721           failed
+                                                                                   739
+   E1     output buffer on the notch bay, transform store    47.4%      +0.801     43,474 to     1,326         failed
+          between it and the band store
+   E3     output buffer under S2 sharing its band, band      46.9%      +0.576     42,719 to 3   0             kept
+          store below it, transform store on the notch bay
+   E4     E3 with the SPI shifter held under its pads        46.9%      +1.312     64,956 to     682           failed
+                                                                                   715
+   =====  =================================================  =========  =========  ============  ============  =========
+
+A1 (floorplan_a1.png). The first route converged to 16 overflowed edges, all
+vertical, at the top edge of u_tables (x 500 to 1,100 um, y 1,231 um), where
+the window logic in the west channel reaches S3's capture registers and the
+tables' pins under the tables macro. The repair after global routing then
+found setup at -5.26 ns on the transform's complex multiplier, whose cells lay
+on both sides of u_obuf in the east column and whose wires detoured through the
+east corridor. Its 712 buffers, routed incrementally, left 1,366 overflowed
+edges and global routing stopped (GRT-0232). An earlier try of A1 with capture
+regions ten rows deep ended at -26.4 ns at placement: the placer keeps a
+region's rows for its members, so six regions took 178,000 um2 from the other
+cells (minimum feasible density 1.03). The regions are now two rows, snapped to
+the row grid, and the corridors' blockage leaves 40% of their rows to cells.
+
+D1 (floorplan_d1.png). With S5 facing up, four strips deliver their samples
+along the north band, but the window logic stayed in the west channel, so their
+192 bits crossed S5 and the tables on the way down. Overflow stood over both
+macros (x 400 to 1,200 um, y 1,100 to 1,300 um).
+
+E1 (floorplan_e1.png). Keeping the transform in one channel by moving u_obuf to
+the bay above the notch closed that bay to the north: the control, packer and
+part of the transform were placed in the 370 um bay west of the notch, whose
+only way out was the 11 um slit between S4 and u_obuf. Overflow stood at
+x 1,700 to 2,200 um, y 700 to 900 um.
+
+E3 (floorplan_aenc.png). The output buffer moves up under S2 and shares S2's
+capture band, where the packer and output port stand next to the upper output
+pads. The band store hangs one halo below it, pins down, and the transform
+store stays on the bay above the notch, pins up, so the transform, masking and
+both their stores share one channel that faces the partition's east pins, and
+the bay stays open to it. The spectrum pins move to the partition's east edge.
+Global routing converged to 3 edges and then 0, and needed only 374,000 of
+demand against 450,000 to 490,000 for the others. The worst paths at global
+route were the five from spi_mosi into the SPI shifter (-1.71 ns), which carry
+the hold cells of the shift mode's repairs.
+
+E4. Holding the 138 registers of the spi_sclk domain in six rows under the SPI
+pads pulled the rest of the SPI logic north and crowded the top of the west
+corridor (tightest gcell at 1,080, 1,973 um). The shifter stays free, and the
+SPI paths are mended by clock skew instead (runs/timing-spi.rst).
+
+The die stays at 3,050 um with arrangement E3. Its utilization at the first
+synthesis, 46.9%, is below the starting 52%, because the north row sets the
+die. A die of the 52% outline would need another arrangement of the six
+strips than a row of three along the north edge.
