@@ -320,15 +320,15 @@ $(BUILD_DIR)/%.rpt: $(STAMPS)/%_report.sha
 	@cat $(BUILD_DIR)/$*_slow.rpt $(BUILD_DIR)/$*_fast.rpt > $@
 	@cat $@
 
-# Clock insertion delay and skew at the registers of the routed level, at
+# Clock insertion delay and skew at the registers of the final layout, at
 # both corners
 
 clocks: $(BUILD_DIR)/clocks.rpt
 
-$(STAMPS)/clocks.sha: $(BUILD_DIR)/route.odb FORCE
-	@$(STAMP) $@ $(BUILD_DIR)/route.def $(SDC_FILE) $(ROOT)/flow/common/clock_report.tcl
+$(STAMPS)/clocks.sha: $(BUILD_DIR)/final.odb FORCE
+	@$(STAMP) $@ $(BUILD_DIR)/final.def $(SDC_FILE) $(ROOT)/flow/common/clock_report.tcl
 
-clock_corner = STAGE_DEF=$(BUILD_DIR)/route.def STAGE_LEFS="$(SYNTH_LEFS)" STAGE_SDC=$(SDC_FILE) CORNER=$(1) \
+clock_corner = STAGE_DEF=$(BUILD_DIR)/final.def STAGE_LEFS="$(SYNTH_LEFS)" STAGE_SDC=$(SDC_FILE) CORNER=$(1) \
   CORNER_LIBS="$(call corner_libs,$(1))" REPORT=$(BUILD_DIR)/clocks_$(1).rpt $(OPEN_RUN) $(ROOT)/flow/common/clock_report.tcl
 
 $(BUILD_DIR)/clocks.rpt: $(STAMPS)/clocks.sha
