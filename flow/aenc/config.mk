@@ -108,9 +108,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/pre_route.tcl
 # Trial global route: overflow counted over the corridors beside each macro
 ROUTE_TRIAL_MARGIN = $(AENC_CORRIDOR)
 
-# GDS: the seal ring and metal fill go on the chip alone
+# GDS: seal ring and fill. The fill keeps out of the partition's outline on
+# the layers that the partition fills itself.
 GDS_FINISH = $(LEVEL_DIR)/gds_finish.sh
-GDS_FINISH_FILES = $(LEVEL_DIR)/metal_fill.py
+GDS_FINISH_FILES = $(COMMON_DIR)/fill.sh $(COMMON_DIR)/fill.py
 
 # Placement: the pads drive and receive the ports, so no port buffers
 export DONT_BUFFER_PORTS = 1

@@ -77,3 +77,10 @@ ROUTE_TRIAL_MARGIN = 20
 
 # Abstract: the layers that the partition routes are closed over the whole block
 ABSTRACT_CLOSED_LAYERS = Metal1 Metal2 Metal3 Metal4
+
+# GDS: the partition brings its own Activ, GatPoly and metal fill on the
+# layers that its abstract closes. The chip's fill keeps out of its outline
+# on those layers and fills Metal5 and TopMetal over it, where the top routes.
+GDS_FINISH = $(COMMON_DIR)/fill.sh
+GDS_FINISH_FILES = $(COMMON_DIR)/fill.py
+export FILL_LAYERS = Activ GatPoly $(ABSTRACT_CLOSED_LAYERS)
