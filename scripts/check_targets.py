@@ -515,7 +515,9 @@ def judge_utilization(report, targets, library, layout, twins, settings, databas
     first = 100.0 * first_area / free_area
     placed = 100.0 * placed_area / free_area
     synthesized = 100.0 * (placed_area - scan_growth) / free_area
-    limit = planned["start_pct"] + planned["tolerance_pct"]
+    # A routed layout carries the clock tree and the repairs of every stage
+    routed = any(net["layers"] for net in layout.nets.values())
+    limit = planned["start_pct"] + planned["routed_tolerance_pct" if routed else "tolerance_pct"]
 
     outline = (f"{free_area:.0f} um2: the core of {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um"
                + "".join(f", less a notch of {box[2] - box[0]:.2f} x {box[3] - box[1]:.2f} um" for box in notches)
@@ -526,7 +528,7 @@ def judge_utilization(report, targets, library, layout, twins, settings, databas
     report.item("utilization/placed", synthesized <= limit,
                 f"{placed:.1f}% as placed ({placed_area:.0f} um2) over the same {free_area:.0f} um2, "
                 f"{synthesized:.1f}% with the scan flip-flops counted as the plain ones that synthesis gave "
-                f"({scan_growth:.0f} um2 less); at most {limit:g}%")
+                f"({scan_growth:.0f} um2 less); at most {limit:g}%{' once routed' if routed else ''}")
 
 
 def judge_keepouts(report, targets, library, layout, settings):
