@@ -198,7 +198,7 @@ INTEG_BUS = $(INTEG_DIR)/bus
 
 # Runs of runs/runs.rst whose reports stand in build/signoff; a new
 # sign-off of either level needs its name here
-INTEG_RUN_aenc ?= S6
+INTEG_RUN_aenc ?= S7
 INTEG_RUN_quant ?= S5
 
 define integ_nets_rule
