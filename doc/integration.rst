@@ -15,33 +15,31 @@ the quantizer's loop in the bus plan.
 Figures of the current layout
 =============================
 
-The layout is being redone on a smaller die (3,050 um instead of 3,110 um).
-Every figure in this table comes from the layout that runs S4 (chip) and S2
-(partition) judged, and each will change with the new layout. The bond list
-and the bus plan are generated from the layout by ``make handoff``, so their
-figures follow it by themselves. The rest of this table must be updated by
-hand from the new sign-off runs.
+Every figure in this table comes from the layouts that runs S6 and S7 (chip,
+the same layout) and S5 (partition) judged. The bond list and the bus plan are generated from
+the layout by ``make handoff``, so their figures follow it by themselves.
 
 .. table:: Layout figures
 
    ===================================  ===================================  ======
    figure                               value                                run
    ===================================  ===================================  ======
-   die                                  3,110 x 3,110 um                     S4
-   pad site pitch                       154.375 um                           S4
-   free corner of the core (notch)      440.16 x 461.16 um, from x =         S4
-                                        2,332.32 to 2,772.48 um and y =
-                                        340.20 to 801.36 um
-   partition outline                    665.28 x 914.76 um                   S2
-   setup slack, slow corner             +0.615 ns (chip), +1.280 ns          S4, S2
+   die                                  3,050 x 3,050 um                     S6
+   core                                 2,374.56 x 2,370.06 um at            S6
+                                        (337.92, 340.20) um
+   pad site pitch                       150.625 um                           S6
+   notch (south-east corner of the      425.28 x 423.36 um, from x =         S6
+   core, kept free)                     2,287.20 to 2,712.48 um and y =
+                                        340.20 to 763.56 um
+   partition outline                    625.44 x 952.56 um                   S5
+   setup slack, slow corner             +1.218 ns (chip), +1.281 ns          S6, S5
                                         (partition)
-   hold slack, fast corner              +0.119 ns (chip), +0.123 ns          S4, S2
+   hold slack, fast corner              +0.072 ns (chip), +0.128 ns          S6, S5
                                         (partition)
-   output port hold, fast corner        +0.901 ns (``out_data[2]``)          S4
-   power, workload                      26.2 mW, of which 3.5 mW in the      S4
-                                        pads and 4.5 mW in the partition
-   static IR drop                       0.371% (chip), 0.037% (partition)    S4, S2
-   scan chains                          1,710, 1,710, 1,710 and 1,709        R3
+   power, workload                      26.3 mW, of which 3.5 mW in the      S6
+                                        pads and 4.3 mW in the partition
+   static IR drop                       0.557% (chip), 0.049% (partition)    S6, S5
+   scan chains                          1,710, 1,710, 1,710 and 1,709        R7
                                         flip-flops
    ===================================  ===================================  ======
 
@@ -98,7 +96,7 @@ Clocks
    clock         nominal        limits
    ============  =============  ========================================================
    ``clk``       85 MHz         at least 80.3 MHz for the throughput and at most
-                 (11.764 ns)    89.7 MHz for timing at the slow corner (S4)
+                 (11.764 ns)    95.9 MHz for timing at the slow corner (S6)
    ``tdm_bclk``  12.288 MHz     256 bit clocks a frame, asynchronous to ``clk``, at
                                 most 13.0 MHz with ``clk`` at 85 MHz
    ``spi_sclk``  up to 10 MHz   mode 0, runs only during a transfer
@@ -115,7 +113,7 @@ quantizer further behind with each block, until the transform is still busy
 when the next block is ready. That sets ``ERR.OVERRUN`` and drops the block.
 For the same reason ``tdm_bclk`` may rise to at most
 85 MHz x 65,536 / 428,032 = 13.0 MHz. The upper limit on ``clk`` is
-the period less the worst setup slack (11.764 - 0.615 ns). The constraints
+the period less the worst setup slack (11.764 - 1.218 ns). The constraints
 allow 0.35 ns of setup and 0.05 ns of hold uncertainty on every clock for jitter
 and skew.
 
@@ -161,10 +159,10 @@ the same worst channel-block as the RTL. Every run so far agrees.
    design simulated                           run         turnaround      worst channel-
                                                           (cycles)        block (cycles)
    =========================================  ==========  ==============  ===============
-   RTL                                        S4 bench    8               13,376
-   chip's routed netlist, partition's RTL     S4 gatesim  8               13,376
-   partition's routed netlist, chip's RTL     S2 gatesim  8               13,376
-   both routed netlists (layouts of S4, S2)   turnaround  8               13,376
+   RTL                                        S7 bench    8               13,376
+   chip's routed netlist, partition's RTL     S7 gatesim  8               13,376
+   partition's routed netlist, chip's RTL     S5 gatesim  8               13,376
+   both routed netlists (layouts of S7, S5)   turnaround  8               13,376
    =========================================  ==========  ==============  ===============
 
 The plan allows at most 8 cycles of turnaround and 14,166 cycles a
@@ -179,7 +177,7 @@ registers change only in the ``clk`` cycle after ``out_clk`` rises, so
 least 23.5 ns before each rising edge of ``out_clk`` and are held to that
 edge. The receiver samples on the rising edge. This budget was timed from the
 ``out_clk`` pin to the data pins with 10 pF on every output, and passes at all
-three corners (S4). Both ``out_clk`` and the data leave through the same pad
+three corners (S6). Both ``out_clk`` and the data leave through the same pad
 type into the same load, so a difference in board trace delay between them
 adds to or takes from this margin.
 
@@ -203,7 +201,7 @@ none ends on the first stage of a synchronizer.
    item                            value
    ==============================  ===============================================
    chains                          4, of 1,710, 1,710, 1,710 and 1,709 flip-flops
-                                   (6,839 in all, R3)
+                                   (6,839 in all, R7)
    shift clock                     ``clk`` at 20 MHz (50 ns)
    tester budget on scan pins      20% of the shift period at each pin
    one full load or unload         1,710 shifts, 85.5 us
@@ -227,48 +225,44 @@ IR drop
 
 Static drop is budgeted at 3% of each supply rail in all, shared as 2% at the
 chip level and 1% inside the partition, since the two drops add for the
-partition's cells. Sign-off found 0.371% (4.45 mV) at the chip level at the
-workload's 26.2 mW (S4) and 0.037% (0.445 mV) inside the partition (S2). A
+partition's cells. Sign-off found 0.557% (6.68 mV) on VDD at the chip level at
+the workload's 26.3 mW (S6) and 0.049% (0.59 mV) inside the partition (S5). A
 later die that adds blocks on the same supply pads has to keep its own drop
 at the chip level within the 2% share.
 
 Known misses and weaknesses
 ===========================
 
-The chip is not signed off yet. Run S4 ended SIGNOFF FAIL, so ``make
-handoff`` fails its check on the chip's verdict until a later run passes.
+The partition is signed off (S5). The chip is not: its whole run S7 ends
+SIGNOFF OPEN, with 27 checks passed and the three below open, each a row in
+signoff/pending. ``make handoff`` therefore builds the views and reports the
+chip's verdict as not passed.
 
 .. table:: Open items
 
    ===================================  ===========================================================
    item                                 reason
    ===================================  ===========================================================
-   rtl check, 57 registers of           Their next state differs from the RTL as the check reads
-   ``u_mask`` (S4)                      it. The final netlist passes every bench run in gate
-                                        simulation and is proved equal to the synthesized one, so
-                                        the difference lies between how synthesis and the check
-                                        read ``aenc_mask``'s signed expressions. The cause is not
-                                        found.
-   Activ and GatPoly density (S4)       S4's layout had only metal fill. The flow now adds Activ
-                                        and GatPoly fill, which no whole-die DRC has checked yet.
-   Metal2 to Metal5 density over the    The chip's fill keeps out of the partition's outline and
-   partition (S4)                       the partition's GDS of S2 has no fill, so 800 um windows
-                                        over it fall below 25%. The hand-off check fails on the
-                                        missing fill in both GDS files until the new layouts
-                                        carry it.
+   mutants at the chip                  24 of 30 caught against a bar of 26. No input sequence at
+                                        the pins shows the six survivors with ``test_mode`` low;
+                                        signoff/pending gives the argument for each.
+   rtl check, ``u_mask.steady_q``       The check pairs the flags of this unpacked array by their
+                                        bit in a flattened vector, element 0 at the top, and so
+                                        reports 57 registers as different. Paired by element
+                                        every register is proved equal, and the project's
+                                        equivalence check proves the netlist equal to the RTL.
+                                        This is a fault of the check.
    routing check on the bond pads       The check counts the bond pads' TopMetal2 pins as signal
                                         wiring above Metal5. No signal wire lies above Metal5.
                                         This is a fault of the check.
-   mutants at the chip                  24 of 30 caught against a bar of 26. The six survivors
-                                        change nothing that reaches a pin.
-   strip capture registers              They are not held at the strips' pins, so the window's
-                                        read data runs up to 2.7 mm of wire before its capture
-                                        register (bus plan).
-   spectrum bus                         The transform's logic sits east of the partition while
-                                        the partition's spectrum pins face west, so the spectrum
-                                        bus wraps round the partition.
-   bench run time                       The five bench runs take about 40 s of processor time, at
-                                        the limit of the 40 s aim.
+   utilization                          The cells take 46.9% of the core left by the notch,
+                                        macros and halos, under the plan's 52%, because the north
+                                        row of three strips sets the die.
+   clock skew                           The tree of ``clk`` spreads 0.48 ns over its registers
+                                        at the slow corner (0.14 ns on the 3,110 um die). Timing
+                                        passes with it at every corner.
+   bench run time                       The six bench runs take about 70 s of processor time
+                                        under load, over the 40 s aim.
    short blocks                         A short block's aliasing does not cancel against the long
                                         blocks beside it, so a decoder cannot rebuild the samples
                                         around a switch exactly. The chip encodes as specified.
@@ -288,20 +282,20 @@ be updated with each new sign-off.
    ==================================  ===========================================  ==========  =====================================
    file                                use                                          run         checked against the run
    ==================================  ===========================================  ==========  =====================================
-   ``gds/aenc_chip.gds``               the chip for the mask shop, with seal ring   S4          hash of the judged GDS, top cell,
+   ``gds/aenc_chip.gds``               the chip for the mask shop, with seal ring   S7          hash of the judged GDS, top cell,
                                        and fill                                                 extent, seal ring, fill on every
                                                                                                 layer with a density rule
-   ``gds/aenc_quant.gds``              the partition's layout, for a later die      S2          hash, top cell, extent, its own fill
-   ``lef/aenc_chip.lef``               the chip as a block of a later die           S4 (DEF)    size and pins of the judged DEF
-   ``lef/aenc_quant.lef``              the partition's abstract                     S4, S2      hash of the LEF that S4 read, size
-                                                                                                and pins of S2's layout
-   ``lib/aenc_quant_CORNER.lib``       the partition's timing at each corner        S4          hash, voltage and temperature of
+   ``gds/aenc_quant.gds``              the partition's layout, for a later die      S5          hash, top cell, extent, its own fill
+   ``lef/aenc_chip.lef``               the chip as a block of a later die           S7 (DEF)    size and pins of the judged DEF
+   ``lef/aenc_quant.lef``              the partition's abstract                     S7, S5      hash of the LEF that S7 read, size
+                                                                                                and pins of S5's layout
+   ``lib/aenc_quant_CORNER.lib``       the partition's timing at each corner        S7          hash, voltage and temperature of
                                                                                                 the corner, pins of the LEF
-   ``verilog/aenc_chip.v``,            final netlists without and with supply       S4, S2      ports against the layout's pins,
+   ``verilog/aenc_chip.v``,            final netlists without and with supply       S7, S5      ports against the layout's pins,
    ``verilog/aenc_quant.v``            ports (``_pg.v``)                                        every instance in the judged DEF
-   ``spef/TOP_CORNER.spef``            parasitics of each level at each corner      S4, S2      design name, total wire capacitance
+   ``spef/TOP_CORNER.spef``            parasitics of each level at each corner      S7, S5      design name, total wire capacitance
                                                                                                 of the run's extraction
-   ``sdc/TOP_MODE.sdc``                constraints of each level in the             S4, S2      hash of the SDC that the run read
+   ``sdc/TOP_MODE.sdc``                constraints of each level in the             S7, S5      hash of the SDC that the run read
                                        ``func`` and ``shift`` modes
    ``doc/bond_list.rst``,              bond list and pad order, for the package     generated   equal to the committed copy
    ``doc/bond_list.csv``

@@ -508,6 +508,13 @@ into the hub. The tree balances the top's registers, the strips' clock pins and
 the partition's clock pin, which carries the partition's own insertion delay.
 ``tdm_bclk`` and ``spi_sclk`` get small trees at their front ends.
 
+``spi_mosi`` and ``spi_csn`` arrive 45 ns into the 100 ns ``spi_sclk`` period,
+and in test mode the same shifter registers take ``clk`` through the clock
+mux late enough to need hold cells on those inputs. Three delay cells on the
+mux's ``spi_sclk`` input therefore clock the ``spi_sclk`` tree about 1.9 ns
+later at the slow corner in functional use alone. ``spi_miso`` has 55 ns to
+spare, and the crossings to ``clk`` are bounded without clock latency.
+
 Crossings
 ---------
 

@@ -46,6 +46,11 @@ run's record is the section named in the last column.
                   out of the SPI input paths)
    R7      aenc   E3 with three delay cells ahead of   +1.356     0       +0.308 / +0.106  0         0    65.4%     timing-spi.rst
                   the spi_sclk mux
+   S5      quant  full sign-off of R4: PASS            +1.281     0       +0.128 (fast)    -         0    -         signoff-quant-3.rst
+   S6      aenc   full sign-off of R7: FAIL on three   +1.218     0       +0.072 (fast)    -         0    -         signoff-aenc-3.rst
+                  stale density rows; DRC clean
+   S7      aenc   full sign-off of R7 with the rows    +1.218     0       +0.072 (fast)    -         0    -         signoff-aenc-3.rst
+                  taken out: OPEN
    ======  =====  ===================================  =========  ======  ===============  ========  ===  ========  ====================
 
 Utilization is of the rows open to cells (P and R runs) or of the core (S
