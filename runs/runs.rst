@@ -51,6 +51,9 @@ run's record is the section named in the last column.
                   stale density rows; DRC clean
    S7      aenc   full sign-off of R7 with the rows    +1.218     0       +0.072 (fast)    -         0    -         signoff-aenc-3.rst
                   taken out: OPEN
+   S8      quant  --release run of R4: PASS            +1.281     0       +0.128 (fast)    -         0    -         release-1.0.rst
+   S9      aenc   --release run of R7: FAIL on the     +1.218     0       +0.072 (fast)    -         0    -         release-1.0.rst
+                  three pending rows
    ======  =====  ===================================  =========  ======  ===============  ========  ===  ========  ====================
 
 Utilization is of the rows open to cells (P and R runs) or of the core (S
