@@ -522,9 +522,10 @@ def judge_utilization(report, targets, library, layout, twins, settings, databas
     outline = (f"{free_area:.0f} um2: the core of {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um"
                + "".join(f", less a notch of {box[2] - box[0]:.2f} x {box[3] - box[1]:.2f} um" for box in notches)
                + f", less {len(halos)} macros with halos of {halo_x:g} x {halo_y:g} um")
-    report.item("utilization/first", first <= planned["start_pct"] + 1e-9,
+    start, band = planned["start_pct"], planned["start_tolerance_pct"]
+    report.item("utilization/first", abs(first - start) <= band + 1e-9,
                 f"{first:.1f}% at the first synthesis ({planned['first_area']} {first_area:.0f} um2) over {outline}; "
-                f"at most {planned['start_pct']:g}%")
+                f"target {start:g}% within {band:g} points")
     report.item("utilization/placed", synthesized <= limit,
                 f"{placed:.1f}% as placed ({placed_area:.0f} um2) over the same {free_area:.0f} um2, "
                 f"{synthesized:.1f}% with the scan flip-flops counted as the plain ones that synthesis gave "
@@ -786,7 +787,7 @@ def trace_level(library, layout, scan, partitions):
     return results
 
 
-def judge_scan(report, targets, library, layout, twins, partition_chains):
+def judge_scan(report, targets, library, layout, twins, kept, partition_chains):
     scan = targets["scan"]
     results = trace_level(library, layout, scan, partition_chains)
     lengths = []
@@ -802,7 +803,8 @@ def judge_scan(report, targets, library, layout, twins, partition_chains):
                     f"chain lengths {', '.join(map(str, lengths))}, at most {scan['spread']} apart")
 
     stitched = {flop for *_, flops, _ in results for flop in flops}
-    scan_flops = [name for name, component in layout.components.items() if component["master"] in twins]
+    scan_flops = [name for name, component in layout.components.items()
+                  if component["master"] in twins or component["master"] in kept]
     plain_flops = [name for name, component in layout.components.items() if component["master"] in twins.values()]
     loose = [name for name in scan_flops if name not in stitched]
     report.item("scan/stitched", not loose and not plain_flops,
@@ -878,7 +880,8 @@ def main():
         judge_keepouts(report, targets, library, layout, settings)
         judge_pins(report, targets, layout)
         judge_macros(report, targets, library, layout)
-        judge_scan(report, targets, library, layout, twins, partition_chains(options.level, all_targets, library, given))
+        judge_scan(report, targets, library, layout, twins, set(all_targets["scan_kept"]["masters"]),
+                   partition_chains(options.level, all_targets, library, given))
         judge_layers(report, targets, settings, library, layout)
     except Unreadable as error:
         print(f"ERROR {options.level}: cannot judge the targets: {error}")
@@ -890,10 +893,20 @@ def main():
         return 2
 
     rows = pending_rows(Path(options.pending))
-    failed = open_items = 0
+    misses = {f"targets/{options.level}/{key}": reason for key, reason in targets.get("misses", {}).items()}
+    failed = open_items = missed = 0
     for item, passed, text in report.items:
         row = next((key for key in rows if fnmatch.fnmatchcase(item, key)), None)
-        if passed:
+        if item in misses:
+            if passed:
+                verdict = "FAIL"
+                failed += 1
+                text += "; listed as a miss, so the listing must be removed"
+            else:
+                verdict = "MISS"
+                missed += 1
+                text += f"; listed miss: {misses[item]}"
+        elif passed:
             verdict = "PASS"
         elif row:
             verdict = "OPEN"
@@ -902,14 +915,19 @@ def main():
             verdict = "FAIL"
             failed += 1
         print(f"{verdict:5} {item}: {text}")
+    for item in misses:
+        if not any(name == item for name, _, _ in report.items):
+            print(f"FAIL  {item}: listed as a miss, but the check has no such item")
+            failed += 1
     level_rows = [key for key in rows if key.startswith(f"targets/{options.level}/")]
     for key in level_rows:
         if not any(not passed and fnmatch.fnmatchcase(item, key) for item, passed, _ in report.items):
             print(f"FAIL  {key}: a pending row under which nothing fails must be removed")
             failed += 1
-    passed = sum(1 for _, ok, _ in report.items if ok)
-    verdict = "FAIL" if failed else "OPEN" if open_items else "PASS"
-    print(f"{passed} passed, {failed} failed" + (f", {open_items} open" if open_items else ""))
+    passed = sum(1 for name, ok, _ in report.items if ok and name not in misses)
+    verdict = "FAIL" if failed else "OPEN" if open_items or missed else "PASS"
+    print(f"{passed} passed, {failed} failed" + (f", {open_items} open" if open_items else "")
+          + (f", {missed} listed misses" if missed else ""))
     print(f"TARGETS {verdict} {options.level}")
     return 1 if failed else 0
 
