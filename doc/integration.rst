@@ -258,9 +258,11 @@ chip's verdict as not passed.
    utilization                          The cells take 46.9% of the core left by the notch,
                                         macros and halos, under the plan's 52%, because the north
                                         row of three strips sets the die.
-   clock skew                           The tree of ``clk`` spreads 0.48 ns over its registers
-                                        at the slow corner (0.14 ns on the 3,110 um die). Timing
-                                        passes with it at every corner.
+   clock skew                           The tree of ``clk`` spreads 0.432 ns over its registers
+                                        at the slow corner (runs/clocks.txt, layout R7), against
+                                        0.141 ns on the 3,110 um die. The branch that serves the
+                                        channel under the north strips runs late
+                                        (runs/clocks.rst). Timing passes with it at every corner.
    bench run time                       The six bench runs take about 70 s of processor time
                                         under load, over the 40 s aim.
    short blocks                         A short block's aliasing does not cancel against the long

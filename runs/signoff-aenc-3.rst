@@ -73,14 +73,42 @@ shows (signoff/pending).
    mutants caught, all / control    80 / 90%        80 / 90%
    ===============================  ==============  ==============
 
-The worst setup path at the slow corner runs from a strip's read data into
-its capture register (+1.218 ns), which the strip's clock-to-output sets; the
-worst hold path at the fast corner runs from the packer into the output
-buffer's data pins (+0.072 ns). The clock latency figure is the largest
-clock's mean, which is now spi_sclk with its three delay cells (3.42 ns);
-clk's registers see 2.00 ns. The skew figure is sign-off's largest spread of
-clock arrival over one clock's registers (clk, 0.477 ns), which the 0.2 ns
-bound of the tree builder did not hold on the denser die. Every port register
+The worst setup path at the slow corner (+1.218 ns) runs from the
+transform's state register ``u_core.u_xform.state_q[1]`` to the window's strip
+address register ``u_core.u_window.addr_q[47]`` (bit 3 of strip 4's address).
+The transform decodes its read request (slot, channel and sample pair) from
+its state, and the window multiplexes it with the write address into every
+strip's address register in the same cycle. The request therefore crosses the
+die in one cycle: from the east channel at (2037, 1070) up to the north row,
+west to a multiplexer gate at (769, 2026), and back down to the register at
+(1138, 1013) beside the partition. The last five stages take 7.6 ns of the
+9.7 ns data path:
+
+.. code-block:: text
+
+   Fanout  Cap (fF)  Slew   Delay  Cell
+        1   280.79  0.891  0.740  remap10036/Y   (sg13g2_inv_2)
+        3   223.69  1.244  1.549  rebuffer6154/Y (sg13g2_inv_1)
+        1    99.04  1.559  1.836  _20932_/Y      (sg13g2_o21ai_1)
+        1   211.84  1.340  1.755  rebuffer8500/Y (sg13g2_inv_1)
+        2   184.64  1.299  1.725  rebuffer8501/Y (sg13g2_inv_1)
+
+Wire limits this path, driven by the smallest cells at 1.2 to 1.6 ns of slew
+into 100 to 280 fF. Repair left it so because the path met setup, and no slew
+limit of the constraints binds below the Liberty's. This is listed as a
+weakness for the next layout release: a register at the window's side of the
+read request, or a max transition in the constraints that makes repair buffer
+such wires. The worst hold path at the fast corner runs from the packer into
+the output buffer's data pins (+0.072 ns). An earlier version of this record
+said that the worst setup path ran from a strip's read data into its capture
+register, which the paths of the same run do not show.
+
+The clock latency figure is the largest clock's mean, which is now spi_sclk
+with its three delay cells (3.42 ns); clk's registers see 2.00 ns. Sign-off's
+skew figure (clock_skew_ns, 0.477 ns) is its own count over one clock's sinks
+in every mode and corner. The project's figure for ``clk`` over its registers
+is 0.432 ns at the slow corner (runs/clocks.txt, layout R7), against 0.141 ns
+on the 3,110 um layout; runs/clocks.rst gives the cause. Every port register
 lies within the check's limit of the mean arrival, and setup and hold pass at
 every corner in both modes.
 

@@ -1,0 +1,86 @@
+======================================
+Skew of ``clk`` on the 3,050 um layout
+======================================
+
+The tree of ``clk`` spreads its registers' arrival over 0.432 ns at the slow
+corner on the chip's final layout of run R7 (runs/clocks.txt, ``make
+clocks``), against 0.141 ns on the 3,110 um layout of run R2. Sign-off's own
+figure for the same layout (clock_skew_ns in S7) is 0.477 ns, counted its
+own way over every mode and corner, so the project quotes 0.432 ns with its
+run. The tree step's command, the cluster size of 8, the wire settings and
+the tool build are the same in both runs, so we looked for the cause in the
+layout.
+
+Method
+======
+
+Both final layouts were read again in OpenSTA at the slow corner, with the
+SPEF that ``make clocks`` had extracted, and each register's arrival was
+taken as in flow/common/clock_report.tcl (the midpoint of early and late).
+Both replays give exactly the figures of runs/clocks.txt. Each register was
+then traced back through its clock cells to the tree's top-level branches,
+and the arrivals were grouped by branch, module and location. The tree step's
+own database (``cts.def``, placement estimates) was read the same way. These
+were read-only sessions on the build folder; no layout was rebuilt.
+
+Cause
+=====
+
+Shrinking the die closed the area above the partition. On the 3,110 um die
+36 rows (136 um) lay between the partition and the north strips, and the
+control, window and transform logic there formed a compact hub. At 3,050 um
+the partition's top edge is 86 um below the north strips, 10 rows above it,
+so that logic now lies along one channel 2,300 um long, at 81% row use. The
+tree builder serves the channel as one top-level branch and leaves it late.
+
+.. table:: Top-level branches of the tree, slow corner
+
+   ==============  ===================  =========  ============  ===========
+   layout          branch               registers  mean (ns)     spread (ns)
+   ==============  ===================  =========  ============  ===========
+   R2, 3,110 um    four branches        3,835      1.999-2.088   0.089
+   R7, 3,050 um    north channel        642        2.222         0.293
+   R7, 3,050 um    south-east block     2,490      1.929
+   R7, 3,050 um    west                 703        2.064
+   ==============  ===================  =========  ============  ===========
+
+The gap between the north channel and the south-east block grows at levels 7
+and 8 of the tree (0.22 ns and 0.28 ns behind). There, five buf_4 and a buf_1
+drive spans of up to 504 um at 0.25 ns a stage, and 17 buf_2 at level 8 take
+0.23 ns, against 0.16 to 0.19 ns for the short spans of the south-east. One
+buf_1 of the north branch also feeds 28 registers 750 um back south, at
+2.125 ns among neighbours near 1.93 ns. Every register has 10 clock cells
+from the pad, so the builder evened out levels, not delays. The imbalance is
+already in the tree step's own database (0.570 ns on placement estimates),
+and the builder rated its tree at 226.8 ps while reporting that it met its
+0.2 ns bound. All 399 registers later than 2.2 ns are on the north branch.
+
+These were ruled out:
+
+* Capture regions. In the same 300 um slice of the channel, capture and
+  other registers arrive within 0.02 ns of each other, and only 87 of the 399
+  late registers are capture registers. The south and west regions arrive in
+  mid-range (2.05 to 2.07 ns).
+* Tree settings. They are unchanged since the 3,110 um runs. The delay cells
+  on spi_sclk (runs/timing-spi.rst) do not touch ``clk``, and the ECO stage
+  changed nothing.
+* Macro clock pins. The partition's pin arrives at 0.977 ns (1.003 before),
+  and its views put its registers at 1.98 to 2.08 ns, inside the range. Each
+  SRAM pin has a leaf of its own.
+* Leaf nets and repair cells. Late leaves drive 6.3 registers at 23 um and add
+  at most 5 ps. Every cell between the pad and a register is a tree buffer.
+
+Next layout release
+===================
+
+Setup and hold pass at every corner with this skew (S7), so nothing was
+changed in release 1.1. The next layout release should:
+
+* bound the spans of the tree with ``-distance_between_buffers`` (about
+  250 um) in ``CTS_ARGS``, which replaces the stock argument list, so that
+  ``CTS_BUF_DISTANCE`` alone would be ignored;
+* balance the built tree on its arrivals after the tree step and again on
+  extracted wires after routing, and make the clock report fail above a
+  stated skew limit;
+* if that is not enough, keep the non-capture logic out of the channel under
+  the north strips, or give the channel back some depth.
