@@ -620,15 +620,18 @@ between strips.
    pads                                  16 sites a side, eight empty in the notch
    ====================================  =======================================
 
-The die is the smallest square, in 10 um steps, that fits the north row and
-gives at most 52% utilization of the core left by the notch, macros and halos
-at the first synthesis (377,395 um2 of top-level cells). The north row binds.
+The die is the smallest square, in 10 um steps, that fits the north row. The
+starting utilization of 52% of the core left by the notch, macros and halos
+at the first synthesis (377,395 um2 of top-level cells) would allow a smaller
+die, so the north row binds.
 Its gaps carry only the 15 signals of the north pads down to the core, on
 Metal2 and Metal4, because the supply straps pass above on TopMetal1 and
 TopMetal2. Fifteen tracks at 0.48 um with clearance to both strips need 8 um,
 so the row needs 2,369.44 um and the die is 3,050 um (9,302,500 um2). The core
 is then 2,374.56 x 2,370.06 um with a 425.28 x 423.36 um notch, the gaps are
-10.56 um, and the cells fill 46.9% of the 805,168 um2 left to them.
+10.56 um, and the cells fill 46.9% of the 805,168 um2 left to them. The
+floorplan target check holds this figure to 52% within 2 points, so it
+reports the 46.9% as a listed miss with this reason.
 
 .. table:: Sizing at the first synthesis
 

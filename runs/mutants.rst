@@ -1,0 +1,131 @@
+=============================
+The chip's surviving mutants
+=============================
+
+Sign-off draws 30 mutants over all modules of the chip and 20 more in its
+control logic, and the bench must catch 26 and 14 of them. Release 1.0 caught
+24 and 18 (runs S7 and S9). This record follows each survivor through the
+proof that sign-off runs on it and through the bench at the pins, and says
+what stays open.
+
+The proof
+=========
+
+For each survivor sign-off builds a miter of the chip with and without the
+mutant, from a start of zeros, and runs a sequential equivalence proof on it
+under ``prlimit --cpu=20``. In the miter the SRAMs, the partition, the pad
+cells and every kit cell that the RTL instantiates (clock muxes, reset
+bypass muxes, clock gates, the armed flag) are cut out. Their outputs become
+free inputs, each clock behind a cut-out cell ticks on an input of its own,
+and the outputs compared are the chip's pads and every pin into a cut-out
+cell. In S7 and S9 every survivor's proof log was empty: the proof was
+stopped at 20 s and decided nothing.
+
+Each proof was repeated alone, with the sign-off's own command line and
+netlists (captured from ``signoff run signoff/aenc.toml --only mutants``),
+under a CPU limit of 3,600 s instead of 20 s. The proof ends by itself when
+its engines have run their course, so the limit was never reached.
+
+.. table:: Proofs repeated alone
+
+   ======  =========================================  ========  ==============================
+   mutant  change                                     CPU (s)   outcome
+   ======  =========================================  ========  ==============================
+   5       clipped error constant, bit 13 inverted    1,820     undecided
+   10      window resync guard always taken           2,231     difference in frame 85
+   12      quantizer credit grant stuck at 1          2,022     undecided
+   13      band energy write enable stuck at 1        1,867     undecided
+   15      output port stop ignored for burst_done    291       undecided
+   22      request synchronizer stage not reset       2,382     difference in frame 28
+   90      SPI table half latched on every non-read   232       difference in frame 78
+           cycle (control draw)
+   93      loop controller's fitted flag not reset    1,929     undecided
+           (control draw)
+   ======  =========================================  ========  ==============================
+
+Patience
+========
+
+``patience`` (top level of the configuration) multiplies sign-off's
+time-outs, and a value of 125 would have let every proof above end by
+itself. It does not reach the proof, however. With ``patience = 15`` and
+``patience = 100`` in signoff/aenc.toml, ``--only mutants`` still started
+every proof under ``prlimit --cpu=20`` (build/so-mut-p15 and a stopped run),
+so sign-off cannot be given the time that these proofs need. The setting was
+taken out again, the check's time is unchanged (524 s for ``--only
+bench,coverage,mutants`` at 8 cores), and the verdicts below come from the
+proofs repeated alone.
+
+Differences found
+=================
+
+A trace names the free inputs in each frame. It was written with ABC's
+``write_cex`` from the same proof, and each free input was traced to the
+cells that it drives in the proof's netlist.
+
+Mutant 90 (SPI). The trace clocks the SPI shifter in 78 of its 79 frames and
+the core clock in only 29, so ``spi_sclk`` runs 2.7 times as fast as
+``clk``. The mutant changes the read data only when the next request's
+address arrives within two ``clk`` cycles of a table read. The interface
+allows ``spi_sclk`` up to 10 MHz against ``clk`` at 85 MHz, and the closest
+two read requests can come is the dummy byte of a read, eight ``spi_sclk``
+periods or 68 ``clk`` cycles. The trace needs a clock ratio that the pins
+cannot give.
+
+Mutant 10 (resync guard). The trace releases the receiver's reset
+(``rx_rst_n``, the output of its cut-out bypass mux) in frame 1 and never
+asserts it again, while the window's handshake reset (``link_rst_n``, the
+output of another cut-out mux) is low in 40 of the 86 frames. The window is
+reset again and again while the receiver runs on through its frame, so the
+first request after a release comes from a slot other than 0. The trace also
+ticks the bit clock in 83 frames and ``clk`` in 25. In the chip the
+receiver's reset input is ``rst_n & link_rst_n``, asserted at once with
+``link_rst_n`` and released two bit clocks after it, and ``tdm_bclk``
+(12.288 MHz) is far slower than ``clk``. The trace needs the two cut-out
+cells to disagree, which the chip's reset logic does not allow.
+
+Mutant 22 (request synchronizer). In a trace of 29 frames the window's
+handshake reset (``link_rst_n``) falls for single frames (21, 24 and 28)
+while the receiver's reset stays released, so the receiver's request line
+keeps its level through the window's reset, and the unreset first stage
+hands it on as a new request. In the chip a low ``link_rst_n`` also resets
+the receiver, whose request line then falls, and the reset lasts at least
+one SPI word from ``CTRL`` or two ``clk`` periods from ``rst_n``, so the
+first stage samples 0 before the release. The trace needs the window's
+handshake reset without the receiver's, which the pins cannot give.
+
+The bench at the pins
+=====================
+
+Every bench run was repeated on the mutated design of the sign-off run with
+each survivor switched on, and the output pins were compared with the
+unmutated run at every ``clk`` edge, valid or not. This was done with the
+bench of release 1.0. Mutants 5, 10, 13, 15, 22, 90 and 93 change no pin in
+any run. The two that lose a reset (22 and 93) were also run with every
+register starting at all ones and at random values, with the same result.
+
+Mutant 12 moves pins. In the passes run the burst of block 0 starts 8 ``clk``
+cycles later (``out_valid`` and ``out_sync`` at cycle 452,632 against
+452,624), and in the steady run both bursts start 12 cycles later. The
+chunks are the same. Unlimited credits let the transform run ahead into the
+landing buffer, and the slot's last word lands later. The sequence is
+allowed, but the specification fixes no cycle for a burst's start (the port
+streams a half when the packer has all 32 chunks in it), and the port has no
+flow control that could hold it back, so no check from the specification
+catches the delay. The bench does not compare burst starts with the RTL's own
+cycle counts.
+
+The arguments were also tested where they are weakest. The resync guard's
+argument rests on the order in which the resets end, so the resets run now
+releases ``rst_n``, ``CTRL.ENC_RST`` and both soft resets in each order of
+release, each followed by a frame sync in a slot other than 0 of the old
+framing, and the tdm run does the same after ``CTRL.TDM_RST`` (tb/README.rst).
+The chip locks to each sync, raises no error and encodes the following block
+exactly. None of the survivors is caught by these phases.
+
+What stays open
+===============
+
+The chip catches 24 of 30 (bar 26) and 18 of 20 control mutants (bar 14), so
+the mutants row stays in signoff/pending with each survivor's argument and
+proof outcome.
