@@ -233,19 +233,21 @@ at the chip level within the 2% share.
 Known misses and weaknesses
 ===========================
 
-The partition is signed off (S5). The chip is not: its whole run S7 ends
-SIGNOFF OPEN, with 27 checks passed and the three below open, each a row in
-signoff/pending. ``make handoff`` therefore builds the views and reports the
-chip's verdict as not passed.
+The partition is signed off (S5, and S12 from a clean checkout). The chip is
+not: its whole runs S7 and S13 end SIGNOFF OPEN, with the three items below
+open, each a row in signoff/pending. ``make handoff`` therefore builds the
+views and reports the chip's verdict as not passed.
 
 .. table:: Open items
 
    ===================================  ===========================================================
    item                                 reason
    ===================================  ===========================================================
-   mutants at the chip                  24 of 30 caught against a bar of 26. No input sequence at
-                                        the pins shows the six survivors with ``test_mode`` low;
-                                        signoff/pending gives the argument for each.
+   mutants at the chip                  24 of 30 caught against a bar of 26. Repeated without
+                                        sign-off's 20 s limit, the proofs of four survivors stay
+                                        undecided and two find traces that the pins cannot give.
+                                        One of the four moves a burst's start by 8 to 12 cycles,
+                                        which the specification does not fix (runs/mutants.rst).
    rtl check, ``u_mask.steady_q``       The check pairs the flags of this unpacked array by their
                                         bit in a flattened vector, element 0 at the top, and so
                                         reports 57 registers as different. Paired by element
@@ -256,15 +258,16 @@ chip's verdict as not passed.
                                         wiring above Metal5. No signal wire lies above Metal5.
                                         This is a fault of the check.
    utilization                          The cells take 46.9% of the core left by the notch,
-                                        macros and halos, under the plan's 52%, because the north
-                                        row of three strips sets the die.
+                                        macros and halos, under the starting 52%, because the north
+                                        row of three strips sets the die. The target check lists it
+                                        as a miss.
    clock skew                           The tree of ``clk`` spreads 0.432 ns over its registers
                                         at the slow corner (runs/clocks.txt, layout R7), against
                                         0.141 ns on the 3,110 um die. The branch that serves the
                                         channel under the north strips runs late
                                         (runs/clocks.rst). Timing passes with it at every corner.
-   bench run time                       The six bench runs take about 70 s of processor time
-                                        under load, over the 40 s aim.
+   bench run time                       The six bench runs take 41 s of processor time in
+                                        sign-off's bench check (S11), over its 40 s aim.
    short blocks                         A short block's aliasing does not cancel against the long
                                         blocks beside it, so a decoder cannot rebuild the samples
                                         around a switch exactly. The chip encodes as specified.

@@ -13,9 +13,9 @@ The proof
 
 For each survivor sign-off builds a miter of the chip with and without the
 mutant, from a start of zeros, and runs a sequential equivalence proof on it
-under ``prlimit --cpu=20``. In the miter the SRAMs, the partition, the pad
-cells and every kit cell that the RTL instantiates (clock muxes, reset
-bypass muxes, clock gates, the armed flag) are cut out. Their outputs become
+under ``prlimit --cpu=20``. The partition is in the miter as RTL. The SRAMs,
+the pad cells and every kit cell that the RTL instantiates (clock muxes,
+reset bypass muxes, clock gates, the armed flag) are cut out. Their outputs become
 free inputs, each clock behind a cut-out cell ticks on an input of its own,
 and the outputs compared are the chip's pads and every pin into a cut-out
 cell. In S7 and S9 every survivor's proof log was empty: the proof was
@@ -50,7 +50,8 @@ Patience
 time-outs, and a value of 125 would have let every proof above end by
 itself. It does not reach the proof, however. With ``patience = 15`` and
 ``patience = 100`` in signoff/aenc.toml, ``--only mutants`` still started
-every proof under ``prlimit --cpu=20`` (build/so-mut-p15 and a stopped run),
+every proof under ``prlimit --cpu=20`` (two runs, the second stopped once its
+proofs had started),
 so sign-off cannot be given the time that these proofs need. The setting was
 taken out again, the check's time is unchanged (524 s for ``--only
 bench,coverage,mutants`` at 8 cores), and the verdicts below come from the

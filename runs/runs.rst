@@ -32,13 +32,13 @@ run's record is the section named in the last column.
    R3      aenc   R2 rebuilt with the pads' budgets    +0.651     0       +0.345 / +0.127  0         0    -         signoff-aenc-2.rst
    S4      aenc   full sign-off of R3: FAIL on rtl     +0.615     0       +0.119 (fast)    -         19   -         signoff-aenc-2.rst
                   and density; slack, lvs pass
-   A1      aenc   3,050 um die, R3's columns,          +1.034     0       -0.632 / -      1,366     -    64.1%     floorplan.rst
+   A1      aenc   3,050 um die, R3's columns,          +1.034     0       -0.632 / -       1,366     -    64.1%     floorplan.rst
                   grt stopped (GRT-0232)
-   D1      aenc   S5 turned up, tables under S5        +0.169     0       -               721       -    -         floorplan.rst
-   E1      aenc   u_obuf on the notch bay              +0.801     0       -0.695 / -      1,326     -    -         floorplan.rst
-   E3      aenc   u_obuf under S2, u_band below,       +0.576     0       -0.677 / -      0         -    65.3%     floorplan.rst
+   D1      aenc   S5 turned up, tables under S5        +0.169     0       -                721       -    -         floorplan.rst
+   E1      aenc   u_obuf on the notch bay              +0.801     0       -0.695 / -       1,326     -    -         floorplan.rst
+   E3      aenc   u_obuf under S2, u_band below,       +0.576     0       -0.677 / -       0         -    65.3%     floorplan.rst
                   transform store on the notch bay
-   E4      aenc   E3 with the SPI shifter regioned     +1.312     0       -0.701 / -      682       -    -         floorplan.rst
+   E4      aenc   E3 with the SPI shifter regioned     +1.312     0       -0.701 / -       682       -    -         floorplan.rst
    R4      quant  625 x 953 um outline, spectrum       +1.285     0       +0.359 / +0.131  0         0    69.2%     stages.txt
                   pins east
    R5      aenc   E3 routed                            -1.416     -5.37   +0.362 / +0.091  0         0    65.5%     timing-spi.rst
@@ -54,6 +54,16 @@ run's record is the section named in the last column.
    S8      quant  --release run of R4: PASS            +1.281     0       +0.128 (fast)    -         0    -         release-1.0.rst
    S9      aenc   --release run of R7: FAIL on the     +1.218     0       +0.072 (fast)    -         0    -         release-1.0.rst
                   three pending rows
+   S10     quant  --release run of R4 with the bench   +1.281     0       +0.128 (fast)    -         0    -         release-1.1.rst
+                  of release 1.1: PASS
+   S11     aenc   --release run of R7 with the bench   +1.218     0       +0.072 (fast)    -         0    -         release-1.1.rst
+                  of release 1.1: FAIL on the three
+                  pending rows
+   S12     quant  make signoff from a clean checkout:  +1.281     0       +0.128 (fast)    -         0    -         release-1.1.rst
+                  whole run of the rebuilt partition:
+                  PASS
+   S13     aenc   make signoff from a clean checkout:  +1.218     0       +0.072 (fast)    -         0    -         release-1.1.rst
+                  whole run of the rebuilt chip: OPEN
    ======  =====  ===================================  =========  ======  ===============  ========  ===  ========  ====================
 
 Utilization is of the rows open to cells (P and R runs) or of the core (S
