@@ -21,7 +21,9 @@ What changed
   does not reach the proof's limit, so the configuration does not set it.
 * The target check judges the starting utilization as a target of 52%
   within 2 points and reports today's 46.9% as a listed miss with its reason.
-  It fails on an unlisted miss and on a listing whose item passes.
+  It was seen failing on a targets file without the listing (TARGETS FAIL,
+  47 passed, 1 failed) and on one whose start of 47% makes the listing stale
+  (2 failed), and CI passes with the miss listed (TARGETS OPEN, exit 0).
 * runs/signoff-aenc-3.rst now names the real worst setup path of S7, and
   runs/clocks.rst gives the skew of ``clk`` (0.432 ns) with its cause.
 
