@@ -2,6 +2,75 @@
 Floorplan at the outline
 ==========================
 
+Release 1.2: rectangles at 52%
+==============================
+
+At 3,050 um (arrangement E3, below) the north row of strips sets the die and
+the first synthesis takes 46.9% of the area left to cells. The arrangements
+F1 to F5 take rectangular dies with 16 pad sites a side and the notch a
+quarter of each side. Each keeps its width and takes the least height, in 2 um
+steps, at which its macros fit and the cells take at most 52%
+(flow/aenc/die.tcl). Each was placed and globally routed with four threads
+from the same netlist, with 1.0 ns of slew on clk's paths and the stock tree.
+Pictures are the placed layouts (runs/floorplan_f1.png to floorplan_f5.png);
+figures come from build/trials/{f1,f2,f3,f4,f2_3100,f2_3090,f2b_3090}.
+
+.. table:: Arrangements at 52%
+
+   =====  ======================================  =============  =========  ===========  =========  ==============  ========
+   run    arrangement                             die (um)       free area  utilization  place WNS  global route    result
+                                                                 (um2)                   (ns)       overflow,
+                                                                                                    first / final
+   =====  ======================================  =============  =========  ===========  =========  ==============  ========
+   F1     S4 turned up under S1, sharing its      3,050 x 3,007  728,292    51.8%        +0.518     37,952 / 19,169 failed
+          band; partition on the south edge
+   F2     E3 with a wider hub and the partition   3,110 x 2,993  753,345    50.1%        +1.203     21,615 / 0      routes,
+          re-outlined (685 x 869 um)                                                                                misses 52%
+   F3     partition on the north edge between     3,050 x 3,019  725,804    52.0%        +0.153     88,904 /        failed
+          S0 and S2; S1 over S4 at the south                                                        152,796
+   F4     E3 with five-row bands above and below  3,050 x 3,015  727,600    51.9%        +0.914     31,636 / 3,799  failed
+          the partition
+   F2     F2 at 3,100 um                          3,100 x 2,992  740,752    50.9%        +1.092     18,564 / 0      see text
+   F2     F2 at 3,090 um                          3,090 x 2,993  727,160    51.9%        +1.068     24,241 / 2,231  failed
+   F5     F2 at 3,090 um with S0's band trimmed   3,090 x 2,995  734,642    51.4%        +1.238     21,663 / 0      kept
+          to five rows and a west channel of at
+          least 100 um
+   =====  ======================================  =============  =========  ===========  =========  ==============  ========
+
+F1 (floorplan_f1.png). With S4 and S1 stacked in the hub, the hub's only
+north-south passages are the 10.56 um gaps beside S4. The overflow, nearly all
+on Metal2 and Metal4, stands over S4 and over the tables, where the window's
+nets from the north band and the band of S3 must reach the west channel. The
+shift mode's repair also stopped with an internal error in the router's buffer
+search on F1's capture regions; the regions are now removed once placement
+ends (flow/common/place_repair.tcl).
+
+F3 (floorplan_f3.png). The same stack at the south closes the west channel's
+east end: 2,115 nets must cross from the west channel past S1, where the
+router counts 970 tracks.
+
+F4 (floorplan_f4.png). E3's own arrangement fits the height of 52% only with
+the middle bands trimmed, and its west channel is then 96 um. Overflow stands
+over the tables and at the west corridor, where the window's nets between the
+west channel and the band of S3 cross.
+
+F2 (floorplan_f2.png). A wider hub gives the partition 685 um and shortens the
+middle column, so E3's topology fits a lower die with its 90 um corridors and
+strip gaps of 40 um; it routes without overflow but leaves the cells 50.1%. At
+3,100 um it leaves 50.9%, and the shift mode's repair then overflowed in its
+incremental route. At 3,090 um (51.9%) the repair at global route added 508
+buffers, 250 of them for slew on detoured nets, and the incremental route
+ended at 2,231 overflowed edges over the tables and the west channel, whose
+height (80 um) sets the whole column.
+
+F5 (floorplan_f5.png) is kept. S5's pins face the west channel, so S0's band
+serves S0 alone and five rows hold its capture registers. The 18.9 um that
+this frees goes to the west channel, which the plan now holds to at least 100
+um (103.5 um after row snapping). The die is 3,090 x 2,995 um (9,254,550 um2)
+and the cells of the first synthesis take 51.4% of the area left to them;
+global routing converged to no overflow at a demand of 377,584, the same as
+E3's at 3,050 um.
+
 The locked limits give the chip a die of at most 9,315,000 um2, the outline
 that 52% starting utilization implies. Run R3's die of 3,110 um (9,672,100 um2)
 was set by the north row of three strips with 40 um gaps, and its cells took

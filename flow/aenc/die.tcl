@@ -1,7 +1,11 @@
-# Die and L-shaped core: the smallest square, in steps of AENC_DIE_STEP, that
-# holds the north row of strips and leaves the cells AENC_UTILIZATION percent
-# of the core outside the notch, the macros and their halos. AENC_CELL_AREA
-# (um2) keeps the first synthesis's cell area once the die is chosen.
+# Die and L-shaped core. E3 takes the smallest square, in steps of
+# AENC_DIE_STEP, that holds the north row of strips and leaves the cells
+# AENC_UTILIZATION percent of the core outside the notch, the macros and
+# their halos. The rectangles F1 to F3 keep the width that the north row (or
+# AENC_DIE_WIDTH) sets, and take the least height, in steps of
+# AENC_HEIGHT_STEP, at which every macro fits and the cells take at most
+# AENC_UTILIZATION percent. AENC_CELL_AREA (um2) keeps the first synthesis's
+# cell area once the die is chosen.
 
 source $::env(AENC_PLAN)
 
@@ -14,25 +18,48 @@ if {[info exists ::env(AENC_CELL_AREA)] && $::env(AENC_CELL_AREA) ne ""} {
   set kept 0
 }
 
-# Strip bound
-set step [plan_dbu $::env(AENC_DIE_STEP)]
+set arrangement [plan_arrangement]
 set strip [[dict get [plan_macros] win0] getMaster]
 set strip_die [plan_strip_die [$strip getWidth]]
 set row [expr {3 * [$strip getWidth] + 2 * [plan_dbu $::env(AENC_STRIP_GAP)]}]
+set width [plan_top_width [$strip getWidth]]
 
-# Utilization bound, searched upwards from the strip bound
-set die $strip_die
-while {1} {
-  set plan [plan_layout $die]
-  set free_area [plan_free_area $plan]
-  set utilization [expr {100.0 * $cell_area / $free_area}]
-  if {$die == $strip_die} { set strip_utilization $utilization }
-  if {$utilization <= $::env(AENC_UTILIZATION)} break
-  incr die $step
+proc utilization_at {width height cell_area} {
+  if {[catch {plan_layout $width $height} plan]} { return {} }
+  return [list $plan [expr {100.0 * $cell_area / [plan_free_area $plan]}]]
+}
+
+if {$arrangement eq "E3"} {
+  # Square, searched upwards from the strip bound
+  set step [plan_dbu $::env(AENC_DIE_STEP)]
+  set height $strip_die
+  while {1} {
+    set width $height
+    set found [utilization_at $width $height $cell_area]
+    if {$found eq ""} { error "arrangement E3 does not fit a die of [plan_um $width] um" }
+    lassign $found plan utilization
+    if {$utilization <= $::env(AENC_UTILIZATION)} break
+    incr height $step
+  }
+} else {
+  # Rectangle: the least height that fits and meets the utilization,
+  # searched upwards from half the width
+  set step [plan_dbu $::env(AENC_HEIGHT_STEP)]
+  set height [expr {$width / 2}]
+  set tried 0
+  while {1} {
+    set found [utilization_at $width $height $cell_area]
+    if {$found ne ""} {
+      lassign $found plan utilization
+      if {$utilization <= $::env(AENC_UTILIZATION)} break
+    }
+    incr height $step
+    if {$height > 2 * $width} { error "arrangement $arrangement fits no height up to twice its width" }
+  }
 }
 
 set ::env(DIE_AREA) [format "0 0 %.3f 0 %.3f %.3f 0 %.3f" \
-  [plan_um $die] [plan_um $die] [plan_um $die] [plan_um $die]]
+  [plan_um $width] [plan_um $width] [plan_um $height] [plan_um $height]]
 set ::env(CORE_AREA) {}
 foreach coordinate [dict get $plan core] {
   lappend ::env(CORE_AREA) [format %.3f [plan_um $coordinate]]
@@ -43,8 +70,10 @@ set core_width [expr {[lindex $core 8] - [lindex $core 0]}]
 set core_height [expr {[lindex $core 9] - [lindex $core 1]}]
 set notch_width [expr {[lindex $core 8] - [lindex $core 2]}]
 set notch_height [expr {[lindex $core 5] - [lindex $core 1]}]
-puts [format "Die %.2f um; the strip row of %.2f um needs %.2f um, where cells take %.1f%%" \
-  [plan_um $die] [plan_um $row] [plan_um $strip_die] $strip_utilization]
+set free_area [plan_free_area $plan]
+puts [format "Arrangement %s: die %.2f x %.2f um (%.0f um2); the strip row of %.2f um needs a %.2f um die" \
+  $arrangement [plan_um $width] [plan_um $height] [plan_um2 [expr {wide($width) * $height}]] \
+  [plan_um $row] [plan_um $strip_die]]
 puts [format "Core %.2f x %.2f um at (%.2f, %.2f), notch %.2f x %.2f um" \
   [plan_um $core_width] [plan_um $core_height] [plan_um [lindex $core 0]] [plan_um [lindex $core 1]] \
   [plan_um $notch_width] [plan_um $notch_height]]

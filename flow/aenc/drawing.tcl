@@ -25,7 +25,7 @@ source $::env(TAPCELL_TCL)
 # Area that the rows leave to the cells, less the share that the corridor
 # blockages hold back
 set block [ord::get_db_block]
-set plan [plan_layout [[$block getDieArea] dx]]
+set plan [plan_layout [[$block getDieArea] dx] [[$block getDieArea] dy]]
 set row_area 0
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -40,8 +40,9 @@ set cell_area [plan_cell_area]
 set free_area [plan_free_area $plan]
 set utilization [expr {100.0 * $cell_area / $free_area}]
 set row_utilization [expr {100.0 * $cell_area / ($row_area - $held)}]
-set summary [format "die %.0f um, cells %.0f um2, %.1f%% of the core outside notch, macros and halos (%.1f%% of the rows open to cells)" \
-  [plan_um [[$block getDieArea] dx]] [plan_um2 $cell_area] $utilization $row_utilization]
+set summary [format "%s: die %.0f x %.0f um, cells %.0f um2, %.1f%% of the core outside notch, macros and halos (%.1f%% of the rows open to cells)" \
+  [dict get $plan arrangement] [plan_um [[$block getDieArea] dx]] [plan_um [[$block getDieArea] dy]] \
+  [plan_um2 $cell_area] $utilization $row_utilization]
 puts $summary
 
 # Halos drawn as blockages, in this session only
@@ -78,6 +79,7 @@ lassign [dict get $plan notch] ax ay bx by
 add_label -position [list [plan_um [expr {($ax + $bx) / 2}]] [plan_um [expr {($ay + $by) / 2}]]] \
   -anchor center -size 28 notch
 set die [plan_um [[$block getDieArea] dx]]
+set die_h [plan_um [[$block getDieArea] dy]]
 add_label -position [list [expr {$die / 2}] -40] -anchor center -size 20 $summary
 
 # Picture
@@ -89,4 +91,4 @@ gui::set_display_controls "Blockages/*" visible true
 gui::set_display_controls "Rows/*" visible true
 gui::set_display_controls "Misc/Labels" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
-save_image -area [list -20 -80 [expr {$die + 20}] [expr {$die + 20}]] -width 2000 $::env(DRAWING)
+save_image -area [list -20 -80 [expr {$die + 20}] [expr {$die_h + 20}]] -width 2000 $::env(DRAWING)

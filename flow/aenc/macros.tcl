@@ -3,7 +3,7 @@
 
 source $::env(AENC_PLAN)
 set block [ord::get_db_block]
-set plan [plan_layout [[$block getDieArea] dx]]
+set plan [plan_layout [[$block getDieArea] dx] [[$block getDieArea] dy]]
 
 # Macros
 dict for {role place} [dict get $plan place] {
@@ -76,8 +76,8 @@ set ring [plan_ring]
 set pad_inner [expr {[dict get $ring offset] + [dict get $ring depth]}]
 lassign [dict get $plan notch] notch_x notch_y0 notch_x1 notch_y
 set notch_top [expr {$notch_y - [[plan_site] getHeight] / 2}]
-set die [[$block getDieArea] dx]
+set die_w [[$block getDieArea] dx]
 foreach layer [[ord::get_db_tech] getLayers] {
   if {[$layer getType] ne "ROUTING"} continue
-  odb::dbObstruction_create $block $layer $notch_x $pad_inner [expr {$die - $pad_inner}] $notch_top
+  odb::dbObstruction_create $block $layer $notch_x $pad_inner [expr {$die_w - $pad_inner}] $notch_top
 }

@@ -110,15 +110,19 @@ make_fake_io_site -name IOLibCSite -width $::env(IO_LENGTH) -height $::env(IO_LE
 make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite -corner_site IOLibCSite \
   -offset [plan_um [dict get $ring offset]]
 
-set die [[$block getDieArea] dx]
+# The north and south sides span the die's width, the west and east sides
+# its height
 set row_start [expr {[dict get $ring offset] + [dict get $ring depth]}]
-set pitch [expr {double($die - 2 * $row_start) / $sites_per_side}]
-puts [format "Pad pitch %.3f um" [plan_um $pitch]]
+set pitch(north) [expr {double([[$block getDieArea] dx] - 2 * $row_start) / $sites_per_side}]
+set pitch(south) $pitch(north)
+set pitch(west) [expr {double([[$block getDieArea] dy] - 2 * $row_start) / $sites_per_side}]
+set pitch(east) $pitch(west)
+puts [format "Pad pitch %.3f um north and south, %.3f um west and east" [plan_um $pitch(north)] [plan_um $pitch(west)]]
 
 # Pads on their sites, centred
 foreach {side site name} $bond_order {
   set inst [$block findInst u_pad_$name]
-  set centre [expr {$row_start + $pitch * ($site - 0.5)}]
+  set centre [expr {$row_start + $pitch($side) * ($site - 0.5)}]
   set step [plan_dbu $io_site_width]
   set location [expr {round(($centre - [[$inst getMaster] getWidth] / 2.0) / $step) * $step}]
   place_pad -row IO_[string toupper $side] -location [plan_um $location] [$inst getName]

@@ -5,7 +5,7 @@
 
 source $::env(AENC_PLAN)
 set block [ord::get_db_block]
-set plan [plan_layout [[$block getDieArea] dx]]
+set plan [plan_layout [[$block getDieArea] dx] [[$block getDieArea] dy]]
 
 # Supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -9,10 +9,19 @@ export AENC_PLAN = $(PROJECT_ROOT)/flow/aenc/plan.tcl
 export AENC_STRIP_GAP = 8
 export AENC_CORRIDOR = 90
 export AENC_CAPTURE_ROWS = 10
+# Trimmed capture bands (F5: S0's; F4: those above and below the partition)
+# and the least west channel of F5
+export AENC_TRIM_BAND_ROWS = 5
+export AENC_WEST_CHANNEL = 100
 # The 48 capture registers of a strip need 806 um of row, a little more
 # than the strip is wide
 export AENC_CAPTURE_REGION_ROWS = 2
 export AENC_DIE_STEP = 10
+# Rectangles: the height that the utilization sets, to about one row
+export AENC_HEIGHT_STEP = 2
+export AENC_ARRANGEMENT ?= F5
+# Die width where an arrangement sets it (um); empty: the north row sets it
+export AENC_DIE_WIDTH ?= 3090
 
 # Strips of the west column and the band store of the east column
 export AENC_STRIP_LEF = $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_2048x64_c2_bm_bist.lef

@@ -80,12 +80,35 @@ proc plan_ring {} {
   return [dict create offset $offset depth $depth edge $edge]
 }
 
-# Core box on the site grid for a die of the given side
-proc plan_core_box {die} {
+# Core box on the site grid for a die of the given width and height (a
+# square without the height)
+proc plan_core_box {die_w {die_h {}}} {
+  if {$die_h eq ""} { set die_h $die_w }
   set edge [dict get [plan_ring] edge]
   set site [plan_site]
   return [list [plan_ceil $edge [$site getWidth]] [plan_ceil $edge [$site getHeight]] \
-    [plan_floor [expr {$die - $edge}] [$site getWidth]] [plan_floor [expr {$die - $edge}] [$site getHeight]]]
+    [plan_floor [expr {$die_w - $edge}] [$site getWidth]] [plan_floor [expr {$die_h - $edge}] [$site getHeight]]]
+}
+
+# Arrangement of the macros (runs/floorplan.rst): E3 is the square die of
+# release 1.1; F1 to F5 are rectangles whose height the utilization sets
+proc plan_arrangement {} {
+  set arrangement F5
+  if {[info exists ::env(AENC_ARRANGEMENT)] && $::env(AENC_ARRANGEMENT) ne ""} {
+    set arrangement $::env(AENC_ARRANGEMENT)
+  }
+  if {$arrangement ni {E3 F1 F2 F3 F4 F5}} { error "unknown arrangement $arrangement" }
+  return $arrangement
+}
+
+# Die width of the top: AENC_DIE_WIDTH (um) where an arrangement sets it,
+# else the least that holds the north row of strips. The partition's width
+# follows from the hub at this die.
+proc plan_top_width {strip_width} {
+  if {[info exists ::env(AENC_DIE_WIDTH)] && $::env(AENC_DIE_WIDTH) ne ""} {
+    return [plan_dbu $::env(AENC_DIE_WIDTH)]
+  }
+  return [plan_strip_die $strip_width]
 }
 
 # Least die, in steps of AENC_DIE_STEP, whose core holds the north row:
@@ -108,8 +131,10 @@ proc plan_hub {die strip_width band_width} {
   return [list [expr {$x0 + $strip_width}] [expr {$x1 - $band_width}]]
 }
 
-# Places of every macro and corridor for a die of the given side
-proc plan_layout {die} {
+# Places of every macro and corridor for a die of the given width and height
+proc plan_layout {die_w {die_h {}}} {
+  if {$die_h eq ""} { set die_h $die_w }
+  set arrangement [plan_arrangement]
   set site [plan_site]
   set site_width [$site getWidth]
   set row_height [$site getHeight]
@@ -119,9 +144,9 @@ proc plan_layout {die} {
   set corridor [plan_dbu $::env(AENC_CORRIDOR)]
 
   # Core on the site grid, notch on the south-east quarter of each side
-  lassign [plan_core_box $die] x0 y0 x1 y1
-  set notch_x [plan_floor [expr {$die * 3 / 4}] $site_width]
-  set notch_y [plan_ceil [expr {$die / 4}] $row_height]
+  lassign [plan_core_box $die_w $die_h] x0 y0 x1 y1
+  set notch_x [plan_floor [expr {$die_w * 3 / 4}] $site_width]
+  set notch_y [plan_ceil [expr {$die_h / 4}] $row_height]
 
   set macros [plan_macros]
   foreach role [dict keys $macros] {
@@ -142,39 +167,49 @@ proc plan_layout {die} {
   # the capture rows between
   set band [expr {2 * $halo + $::env(AENC_CAPTURE_ROWS) * $row_height}]
 
-  # North row pins down, south row pins up
+  # Hub between the west column, as wide as a strip, and the east column, as
+  # wide as the band store; the middle column's strips stand in it
+  lassign [plan_hub $die_w $strip_width [dict get $width band]] west_edge east_edge
+  set middle_x [expr {$x0 + $strip_width + $gap}]
   set north_y [expr {$y1 - $strip_height}]
+  set quant_width [dict get $width quant]
+  set quant_height [dict get $height quant]
+  set quant_x [plan_floor [expr {$west_edge + ($east_edge - $west_edge - $quant_width) / 2}] $site_width]
   set place [dict create]
+
+  # West column, in every arrangement: S0 on the north edge, pins down; S5
+  # under its capture band, pins down into the west channel; the tables at
+  # the foot of the channel, pins down to the band that they share with S3,
+  # pins up on the south edge
+  # F5 trims S0's band, which serves S0 alone, to AENC_TRIM_BAND_ROWS and
+  # gives the west channel at least AENC_WEST_CHANNEL um instead
+  set s0_band $band
+  set west_channel $band
+  if {$arrangement eq "F5"} {
+    set s0_band [expr {2 * $halo + $::env(AENC_TRIM_BAND_ROWS) * $row_height}]
+    set west_channel [plan_dbu $::env(AENC_WEST_CHANNEL)]
+  }
   dict set place win0 [list [plan_facing [dict get $macros win0] down] $x0 $north_y]
-  dict set place win1 [list [plan_facing [dict get $macros win1] down] [expr {$x0 + $strip_width + $gap}] $north_y]
-  dict set place win2 [list [plan_facing [dict get $macros win2] down] [expr {$x1 - $strip_width}] $north_y]
-  dict set place win3 [list [plan_facing [dict get $macros win3] up] $x0 $y0]
-  dict set place win4 [list [plan_facing [dict get $macros win4] up] [expr {$x0 + $strip_width + $gap}] $y0]
-
-  # S5 on the west edge under the capture band of S0, pins down into the
-  # west channel
-  set win5_y [plan_floor [expr {$north_y - $band - $strip_height}] $row_height]
+  set win5_y [plan_floor [expr {$north_y - $s0_band - $strip_height}] $row_height]
   dict set place win5 [list [plan_facing [dict get $macros win5] down] $x0 $win5_y]
-
-  # Tables at the foot of the west channel, pins down to the band that they
-  # share with S3, so that the channel above stays open from S3 to S5
+  dict set place win3 [list [plan_facing [dict get $macros win3] up] $x0 $y0]
   set tables_y [plan_ceil [expr {$y0 + $strip_height + $band}] $row_height]
   dict set place tables [list [plan_facing [dict get $macros tables] down] $x0 $tables_y]
+  if {$win5_y - $tables_y - [dict get $height tables] < $west_channel} {
+    error "the west channel is [plan_um [expr {$win5_y - $tables_y - [dict get $height tables]}]] um, less than [plan_um $west_channel] um"
+  }
 
-  # East column: output buffer under S2, pins up into the capture band that
-  # it shares with S2, where the packer and the output port stand; band store
-  # one halo below it, pins down to the masking and transform logic in the
-  # channel under it; transform store on the bay above the notch, flush east,
-  # pins up into the same channel. The transform, masking and their stores
-  # then share one channel that faces the partition's east pins, and the bay
-  # west of the transform store stays open to it.
-  lassign [plan_hub $die $strip_width [dict get $width band]] west_edge east_edge
+  # East column, in every arrangement: S2 on the north edge, pins down; the
+  # output buffer under it, pins up into the capture band that they share,
+  # where the packer and the output port stand next to the upper output
+  # pads; the band store one halo below, pins down to the masking and
+  # transform logic in the channel under it; the transform store on the bay
+  # above the notch, flush east, pins up into the same channel.
+  dict set place win2 [list [plan_facing [dict get $macros win2] down] [expr {$x1 - $strip_width}] $north_y]
   set obuf_y [plan_floor [expr {$north_y - $band - [dict get $height obuf]}] $row_height]
   dict set place obuf [list [plan_facing [dict get $macros obuf] up] [expr {$x1 - [dict get $width obuf]}] $obuf_y]
-  set band_x $east_edge
   set band_y [plan_floor [expr {$obuf_y - $halo - [dict get $height band]}] $row_height]
-  dict set place band [list [plan_facing [dict get $macros band] down] $band_x $band_y]
-
+  dict set place band [list [plan_facing [dict get $macros band] down] $east_edge $band_y]
   set xstore_x [plan_floor [expr {$x1 - [dict get $width xstore]}] $site_width]
   set xstore_y [plan_ceil [expr {$notch_y + $halo}] $row_height]
   dict set place xstore [list [plan_facing [dict get $macros xstore] up] $xstore_x $xstore_y]
@@ -183,19 +218,55 @@ proc plan_layout {die} {
     error "the channel between u_xstore and u_band is [plan_um [expr {$band_y - $xstore_top}]] um, less than two capture bands"
   }
 
-  # Partition between the west column and the east column, on the capture
-  # band of S4, with a corridor of at least AENC_CORRIDOR on each side
-  set quant_width [dict get $width quant]
-  set quant_height [dict get $height quant]
-  set spare [expr {$east_edge - $west_edge - $quant_width}]
-  set quant_x [plan_floor [expr {$west_edge + $spare / 2}] $site_width]
-  set quant_y [plan_ceil [expr {$y0 + $strip_height + $band}] $row_height]
+  # Middle column
+  switch $arrangement {
+    E3 - F2 - F4 - F5 {
+      # S1 on the north edge and S4 on the south edge; the partition
+      # between their capture bands. F4 trims these two bands to
+      # AENC_TRIM_BAND_ROWS, so that the column fits the height that the
+      # utilization sets.
+      set middle_band $band
+      if {$arrangement eq "F4"} {
+        set middle_band [expr {2 * $halo + $::env(AENC_TRIM_BAND_ROWS) * $row_height}]
+      }
+      dict set place win1 [list [plan_facing [dict get $macros win1] down] $middle_x $north_y]
+      dict set place win4 [list [plan_facing [dict get $macros win4] up] $middle_x $y0]
+      set quant_y [plan_ceil [expr {$y0 + $strip_height + $middle_band}] $row_height]
+      if {$quant_y + $quant_height > $north_y - $middle_band} {
+        error "the [plan_um $quant_height] um partition reaches into the capture band of the north row"
+      }
+    }
+    F1 {
+      # S4 turned up under S1, the two sharing one capture band in the
+      # middle of the die; the partition on the south edge one halo under S4,
+      # its east pins open to the bay west of the notch
+      dict set place win1 [list [plan_facing [dict get $macros win1] down] $middle_x $north_y]
+      set win4_y [plan_floor [expr {$north_y - $band - $strip_height}] $row_height]
+      dict set place win4 [list [plan_facing [dict get $macros win4] up] $middle_x $win4_y]
+      set quant_y $y0
+      if {$quant_y + $quant_height + $halo > $win4_y} {
+        error "the [plan_um $quant_height] um partition leaves [plan_um [expr {$win4_y - $quant_y - $quant_height}]] um under S4, less than a halo"
+      }
+    }
+    F3 {
+      # The partition on the north edge between S0 and S2, next to the
+      # output buffer; S1 turned down over S4 on the south edge, the two
+      # sharing one capture band
+      dict set place win4 [list [plan_facing [dict get $macros win4] up] $middle_x $y0]
+      set win1_y [plan_ceil [expr {$y0 + $strip_height + $band}] $row_height]
+      dict set place win1 [list [plan_facing [dict get $macros win1] down] $middle_x $win1_y]
+      set quant_y [plan_floor [expr {$y1 - $quant_height}] $row_height]
+      if {$win1_y + $strip_height + $halo > $quant_y} {
+        error "the [plan_um $quant_height] um partition leaves [plan_um [expr {$quant_y - $win1_y - $strip_height}]] um over S1, less than a halo"
+      }
+    }
+  }
+
+  # Partition in the hub with a corridor of at least AENC_CORRIDOR on each
+  # side
   dict set place quant [list R0 $quant_x $quant_y]
   set quant_top [expr {$quant_y + $quant_height}]
   set quant_right [expr {$quant_x + $quant_width}]
-  if {$quant_top > $north_y - $band} {
-    error "the [plan_um $quant_height] um partition reaches into the capture band of the north row"
-  }
   if {$quant_x - $west_edge < $corridor || $east_edge - $quant_right < $corridor} {
     error "the [plan_um $quant_width] um partition leaves corridors of [plan_um [expr {$quant_x - $west_edge}]]\
       and [plan_um [expr {$east_edge - $quant_right}]] um in a hub of [plan_um [expr {$east_edge - $west_edge}]] um"
@@ -205,7 +276,8 @@ proc plan_layout {die} {
     [list $quant_right $quant_y [expr {$quant_right + $corridor}] $quant_top]]
 
   set core [list $x0 $y0 $notch_x $y0 $notch_x $notch_y $x1 $notch_y $x1 $y1 $x0 $y1]
-  set plan [dict create die $die core $core notch [list $notch_x $y0 $x1 $notch_y] \
+  set plan [dict create die $die_w die_h $die_h arrangement $arrangement core $core \
+    notch [list $notch_x $y0 $x1 $notch_y] \
     macros $macros place $place width $width height $height halo $halo gap $gap \
     band $band corridors $corridors \
     corridor_width [expr {min($quant_x - $west_edge, $east_edge - $quant_right)}]]

@@ -23,7 +23,7 @@ proc lef_width {file} {
 # the north row needs, less a corridor on each side
 set strip_width [lef_width $::env(AENC_STRIP_LEF)]
 set band_width [lef_width $::env(AENC_BAND_LEF)]
-set top_die [plan_strip_die $strip_width]
+set top_die [plan_top_width $strip_width]
 lassign [plan_hub $top_die $strip_width $band_width] west_edge east_edge
 set corridor [plan_dbu $::env(AENC_CORRIDOR)]
 set die_width [expr {[plan_floor [expr {$east_edge - $corridor}] $site_width] \
