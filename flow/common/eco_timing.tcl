@@ -44,10 +44,11 @@ if {$::env(ECO_STEP) eq "setup"} {
   with_output_to_variable text { report_check_types -max_capacitance -max_slew -violators }
   foreach line [split $text \n] {
     if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> inst pin]} continue
-    set cell [get_cells -quiet $inst]
-    if {$cell eq ""} continue
-    if {[string match sg13g2_IOPad* [get_property [get_property $cell liberty_cell] name]]} continue
-    puts $electrical $inst
+    foreach cell [get_cells -quiet $inst] {
+      set library_cell [get_property $cell liberty_cell]
+      if {$library_cell eq "" || [string match sg13g2_IOPad* [get_property $library_cell name]]} continue
+      puts $electrical [get_full_name $cell]
+    }
   }
   close $electrical
 } elseif {$::env(ECO_STEP) eq "hold"} {
