@@ -503,10 +503,11 @@ Clocks
    ``out_clk``    47.056 ns    generated, ``clk / 4`` on its port
    =============  ===========  ======================================================
 
-``clk`` enters on the west side and its tree runs east along the west channel
-into the hub. The tree balances the top's registers, the strips' clock pins and
-the partition's clock pin, which carries the partition's own insertion delay.
-``tdm_bclk`` and ``spi_sclk`` get small trees at their front ends.
+``clk`` enters on the west side; its tree (Floorplan, Clock tree) is a placed
+trunk with a balanced tree below each tap. Each tap's tree balances its
+registers and the clock pins of its strips, and the partition's clock pin
+carries the partition's own insertion delay. ``tdm_bclk`` and ``spi_sclk`` get
+small trees at their front ends.
 
 ``spi_mosi`` and ``spi_csn`` arrive 45 ns into the 100 ns ``spi_sclk`` period,
 and in test mode the same shifter registers take ``clk`` through the clock
@@ -614,78 +615,149 @@ between strips.
    edge outside the core                 337.5 um (seal ring 70, bond pad 70,
                                          pad cell 180, margin 17.5)
    strip                                 784.48 x 626.7 um
-   north row, three strips, 8 um gaps    2,369 um, so the die is at least
-                                         3,044 um, 3,050 um in 10 um steps
-   notch                                 south-east quarter of each side
-   pads                                  16 sites a side, eight empty in the notch
+   die                                   3,090 x 2,995 um (9,254,550 um2)
+   core                                  2,414.40 x 2,317.14 um
+   notch                                 south-east quarter of each side,
+                                         434.88 x 412.02 um of the core
+   pads                                  16 sites a side, eight empty in the
+                                         notch; pitch 153.125 um north and
+                                         south, 147.188 um west and east
    ====================================  =======================================
 
-The die is the smallest square, in 10 um steps, that fits the north row. The
-starting utilization of 52% of the core left by the notch, macros and halos
-at the first synthesis (377,395 um2 of top-level cells) would allow a smaller
-die, so the north row binds.
-Its gaps carry only the 15 signals of the north pads down to the core, on
-Metal2 and Metal4, because the supply straps pass above on TopMetal1 and
-TopMetal2. Fifteen tracks at 0.48 um with clearance to both strips need 8 um,
-so the row needs 2,369.44 um and the die is 3,050 um (9,302,500 um2). The core
-is then 2,374.56 x 2,370.06 um with a 425.28 x 423.36 um notch, the gaps are
-10.56 um, and the cells fill 46.9% of the 805,168 um2 left to them. The
-floorplan target check holds this figure to 52% within 2 points, so it
-reports the 46.9% as a listed miss with this reason.
+The die is a rectangle. Its width sets the hub between the west column and the
+east column, and so the partition's width; its height is the least, in steps
+of 2 um, at which every macro fits and the cells of the first synthesis
+(377,395 um2) take at most 52% of the core left by the notch, the macros and
+their halos. At a width of 3,090 um the west column sets the height. It holds
+three strips, the tables, two capture bands and a west channel of at least 100
+um, 2,308.14 um before its places snap to rows. A core of 612 rows leaves the
+channel under 100 um, so the core is 613 rows (2,317.14 um) and the die 2,995
+um, and the channel is 103.5 um. The middle column (S1 and S4, their capture
+bands and the partition) takes 2,304.86 um of it. The cells then take 51.4%
+of 734,642 um2. A square die that holds the north row of strips (2,369.44 um)
+is 3,050 um and leaves the cells 46.9%.
+
+.. table:: Macros
+
+   ==========================  =====================  ===============  ==============
+   macro                       size (um)              halo (um)        count
+   ==========================  =====================  ===============  ==============
+   RM_IHPSG13_1P_2048x64       784.48 x 626.7         20               6 (strips)
+   RM_IHPSG13_1P_1024x64       784.48 x 336.46        20               2 (``u_obuf``,
+                                                                       ``u_band``)
+   RM_IHPSG13_1P_512x64        784.48 x 191.34        20               1 (``u_tables``)
+   RM_IHPSG13_1P_256x48        596.48 x 118.78        20               1 (``u_xstore``)
+   partition ``quant``         665.28 x 895.86        20               1
+   ==========================  =====================  ===============  ==============
+
+The east column, from the top, takes S2 (626.7 um), its capture band shared
+with the output buffer (77.8), the output buffer (336.46), a halo (20), the
+band store (336.46), the east channel (361.28), the transform store (118.78),
+a halo (20) and the notch (412.02). With the places snapped to rows these fill
+the core's 2,317.14 um.
 
 .. table:: Sizing at the first synthesis
 
-   ==========================  ============  ============
-   figure                      3,110 um die  3,050 um die
-   ==========================  ============  ============
-   north row gaps              40 um         10.56 um
-   corridors beside partition  100 um        90 um
-   partition                   665 x 915 um  625 x 953 um
-   area left to cells          997,692 um2   805,168 um2
-   utilization, first synth.   37.8%         46.9%
-   ==========================  ============  ============
+   ==========================  ============  ============  ============
+   figure                      3,110 um die  3,050 um die  3,090 x 2,995
+   ==========================  ============  ============  ============
+   north row gaps              40 um         10.56 um      30.24 um
+   corridors beside partition  100 um        90 um         90 um
+   partition                   665 x 915 um  625 x 953 um  665 x 896 um
+   west channel                -             143 um        103.5 um
+   area left to cells          997,692 um2   805,168 um2   734,642 um2
+   utilization, first synth.   37.8%         46.9%         51.4%
+   ==========================  ============  ============  ============
 
 .. table:: Macro placement
 
    ========================  ==========================================  ==========
    macro                     place                                       pins
    ========================  ==========================================  ==========
-   ``u_win0`` to ``u_win2``  north edge, 10.56 um gaps                   down (R0)
+   ``u_win0`` to ``u_win2``  north edge, 30.24 um gaps                   down (R0)
    ``u_win5``                west edge under the capture band of S0      down (R0)
    ``u_win3``, ``u_win4``    south edge west of the notch                up (MX)
    ``u_tables``              foot of the west channel                    down (R0)
    ``u_obuf``                east edge under S2, sharing S2's band       up (MX)
    ``u_band``                one halo under ``u_obuf``                   down (R0)
    ``u_xstore``              bay above the notch, east edge              up (MX)
-   ``u_quant``               hub centre                                  -
+   ``u_quant``               hub centre, between the bands of S4 and S1  -
    ========================  ==========================================  ==========
 
-The hub between the west column (``u_win5``, ``u_tables``) and the east column
-(``u_obuf``, ``u_band``) is 805.6 um wide. Less two corridors of 90 um this
-leaves the partition 625.44 um, and 53% utilization of its first synthesis at
-LANES = 2 (217,012 um2 of cells, two 256x48 macros with 10 x 20 um halos)
-makes it 952.56 um tall, which just fits between the capture bands of the
-north and south rows. The partition starts one point above the chip's 52% for
-that reason.
+Capture bands are ten rows between two 20 um halos (77.8 um), except S0's,
+which serves S0 alone, since S5's pins face the west channel: it has five rows
+(58.9 um), and the west channel gets the 18.9 um, so that it is at least 100
+um. The hub between the west column (``u_win5``, ``u_tables``) and the east
+column (``u_obuf``, ``u_band``) is 845.44 um wide. Less two corridors of 90 um
+this leaves the partition 665.28 um, and 53% utilization of its first
+synthesis at LANES = 2 (217,012 um2 of cells, two 256x48 macros with 10 x 20
+um halos) makes it 895.86 um tall, which fits between the capture bands of S4
+and S1 with 9.9 um to spare. The partition starts one point above the chip's
+52%, within the target's one point: at 52% it would be 907.7 um tall, which
+does not fit, and a wider partition would narrow the corridors.
 
 The east column keeps the transform, masking and their stores in one channel.
 The band store's pins face down into it, the transform store's pins face up
 into it from the bay above the notch, and the partition's spectrum, threshold
 and output pins face it across the east corridor. The output buffer stands
 above the band store, with its pins in the capture band that it shares with
-S2, where the packer and the output port sit next to the upper output pads.
+S2, where its read registers and the output port sit next to the upper output
+pads. The packer, with its 512 CRC registers, does not fit that band and is
+placed in the east channel.
 
 Each strip's 48 capture registers are held by a placement region of two rows
-along its pins, found as the loads of its read data pins. The layout scripts
-in flow/aenc/ and flow/quant/ derive every figure here from these rules.
-Three other arrangements at this die were placed and globally routed first,
-and failed (runs/floorplan.rst).
+along its pins, found as the loads of its read data pins, through global and
+detailed placement; the regions are removed once placement ends. The layout
+scripts in flow/aenc/ and flow/quant/ derive every figure here from these
+rules. Other arrangements that were placed and globally routed are in
+runs/floorplan.rst.
+
+Clock tree
+----------
+
+``clk`` enters at the west side's site 7, counted from the south end, whose
+pad (die y 1,276.7 um) faces the west channel (die y 1,238.4 to 1,341.9 um). Its
+tree is
+built in two parts: a trunk of placed buffers that the layout scripts fix, and
+below each of its taps a tree that the tree builder balances over one region.
+
+.. table:: Top-level branches of clk
+
+   ========  ==================================  =============================================
+   tap       region                              serves
+   ========  ==================================  =============================================
+   west      west channel and west corridor      window writer, S5's pins, the logic placed
+                                                 there, the partition's clock pin
+   south     band of S3, the tables and S4       their capture registers and clock pins
+   north 0   band under the north row, S0        S0's capture registers and clock pin
+   north 1   band under the north row, S1        S1's capture registers and the window's read
+                                                 side
+   north 2   band under the north row, S2        S2 and the output buffer: their read
+                                                 registers and the output port
+   east      east corridor, east channel and     transform, masking, packer, band store,
+             the bay above the notch             transform store
+   ========  ==================================  =============================================
+
+The regions are cut by the macros' places: the north band is everything above
+the partition, split at the east edges of S0 and S1, and the east region is
+everything east of the partition below it.
+
+The trunk runs from the pad east along the west channel to a hub point in the
+west corridor, where the west, south and first two north branches start, and
+on over the partition on Metal5 to the east corridor, where the east and the
+third north branch start. It crosses the partition at the west channel's
+height, between the partition's two SRAMs, whose Metal5 straps are the only
+Metal5 shapes in its abstract. A branch whose taps' registers arrive early gets delay cells
+at its tap, so that the spread of arrival over ``clk``'s registers at the slow
+corner is at most 0.20 ns by the project's clock report.
 
 Power
 =====
 
 Six core pairs feed a core ring on TopMetal1 and TopMetal2 that follows the L
-around the notch. TopMetal1 and TopMetal2 straps cover the core, Metal5 stripes
+around the notch. The ring's two sides along the notch run inside the core,
+and the notch is obstructed on every layer out to the pad cells, so the kept
+corner holds no metal of the chip. TopMetal1 and TopMetal2 straps cover the core, Metal5 stripes
 cross every SRAM's Metal4 supply pins, and the cell rails reach TopMetal1
 through via stacks. The partition has Metal5 straps over its SRAMs and supply
 pins on TopMetal1, which the top joins from TopMetal2. Static IR drop is 3% a

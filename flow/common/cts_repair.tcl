@@ -6,9 +6,9 @@ set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 
-# A level's own step ahead of the repair, such as clock skew that it plans
+# A level's own steps ahead of the repair, such as clock skew that it plans
 if {[info exists ::env(LEVEL_CTS_TCL)] && $::env(LEVEL_CTS_TCL) ne ""} {
-  source $::env(LEVEL_CTS_TCL)
+  foreach script $::env(LEVEL_CTS_TCL) { source $script }
   detailed_placement
 }
 estimate_parasitics -placement
