@@ -35,11 +35,11 @@ set_case_analysis 0 [get_ports {scan_in[*]}]
 set srams [get_cells -filter "ref_name =~ RM_IHPSG13_1P_*" *]
 set_max_capacitance 0.064 [get_pins -of_objects $srams -filter "direction == output"]
 
-# Slew on clk's paths: 1.0 ns, inside the cells' characterized range (0.019
+# Slew on clk's tree: 1.0 ns, inside the cells' characterized range (0.019
 # to 2.507 ns, table points at 0.641 and 1.263 ns) and under a tenth of the
-# clk period, so that repair buffers a long wire instead of leaving a small
-# driver at 1.2 to 1.6 ns of slew (v1.1's worst path, runs/signoff-aenc-3.rst)
-set_max_transition 1.0 -data_path [get_clocks clk]
+# clk period. Its data paths keep the cells' own limits: with 1.0 ns on them,
+# repair strung repeaters along the encoder reset net, whose recovery then
+# missed by 0.8 to 10.9 ns after routing (runs/floorplan.rst).
 set_max_transition 1.0 -clock_path [get_clocks clk]
 
 # Board drivers and 10 pF loads

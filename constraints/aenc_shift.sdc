@@ -34,10 +34,8 @@ set_case_analysis 1 [get_ports scan_en]
 set srams [get_cells -filter "ref_name =~ RM_IHPSG13_1P_*" *]
 set_max_capacitance 0.064 [get_pins -of_objects $srams -filter "direction == output"]
 
-# Slew on clk's tree: the functional mode's 1.0 ns. Its data paths keep the
-# cells' own limits: they are the scan hops and nets that the functional mode
-# already holds to 1.0 ns, and a data limit here made the repair on extracted
-# wires string 40 buffers along the encoder reset net (-7.2 ns of recovery).
+# Slew on clk's tree: the functional mode's 1.0 ns, for the same reason
+# (constraints/aenc_func.sdc)
 set_max_transition 1.0 -clock_path [get_clocks clk]
 
 # Tester drivers and 10 pF loads
