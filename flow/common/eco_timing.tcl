@@ -14,7 +14,7 @@ read_spef $::env(STAGE_SPEF)
 # Hold cells are the buffers and delay cells that hold repair inserted
 proc hold_cell {inst} {
   if {![string match hold* [get_full_name $inst]]} { return 0 }
-  set master [get_property [get_property $inst liberty_cell] name]
+  set master [get_property $inst ref_name]
   return [regexp {^sg13g2_(buf|dlygate)} $master]
 }
 
@@ -38,15 +38,15 @@ if {$::env(ECO_STEP) eq "setup"} {
   }
   puts "ECO setup: [llength $paths] endpoints miss setup"
 
-  # Drivers over their load or slew limit. Pad cells drive the board, whose
-  # load their Liberty limits leave out.
+  # Drivers over their load or slew limit. Pad cells and their bond pads
+  # drive the board, whose load their Liberty limits leave out.
   set electrical [open $::env(ECO_ELECTRICAL) w]
   with_output_to_variable text { report_check_types -max_capacitance -max_slew -violators }
   foreach line [split $text \n] {
     if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> inst pin]} continue
     foreach cell [get_cells -quiet $inst] {
-      set library_cell [get_property $cell liberty_cell]
-      if {$library_cell eq "" || [string match sg13g2_IOPad* [get_property $library_cell name]]} continue
+      set master [get_property $cell ref_name]
+      if {[string match sg13g2_IOPad* $master] || [string match bondpad* $master]} continue
       puts $electrical [get_full_name $cell]
     }
   }
