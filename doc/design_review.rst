@@ -3,7 +3,9 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work began, and
-again later by a second reading. Each finding below has a concrete failing
+again later by a second reading. The floorplan at 52% (R17 to R23) was reviewed
+again before it was routed, by a reader who had only the requirements and the
+revised plan. Each finding below has a concrete failing
 case. The plan now carries every fix; the last column names the test or run
 that shows it.
 
@@ -154,6 +156,59 @@ that shows it.
        2^23.75), so the first rate loop always fits and no block is muted.
      - run with full-scale noise, compared with the model; the model asserts
        that every first rate loop fits
+   * - R17
+     - medium
+     - Floorplan at 52%. The partition starts at 53% of its
+       first synthesis, above the 52% of the requirements: 217,012 um2 of
+       cells in 409,457 um2.
+     - Kept, with the reason in the plan: at 52% it is 907.7 um tall, which
+       does not fit between the bands of S4 and S1, and a wider partition
+       narrows the corridors. 53% is within the one point that the chip's
+       target allows.
+     - target check on the final layouts (quant 53.0%)
+   * - R18
+     - low
+     - The plan said the core ring follows the L around the notch, which
+       reads as a ring inside the corner kept for the monitor DAC.
+     - The plan says that the ring's notch sides run inside the core and that
+       the notch is obstructed on every layer; only the die's fill covers the
+       corner, which the integration notes say.
+     - target check keepouts/notch; DRC of the chip
+   * - R19
+     - medium
+     - The clock trunk crosses the partition on Metal5 with no track kept for
+       it; the partition's SRAMs carry Metal5 straps.
+     - The trunk was dropped after trials (runs/clocks.rst); the tree builder's
+       tree from the pad crosses the partition nowhere.
+     - global and detailed route of the chip without violations; DRC
+   * - R20
+     - medium
+     - S2's shared band holds 29,653 um2 of rows, too little for the packer's
+       512 CRC registers and S2's and the output buffer's read registers,
+       where the plan put the packer.
+     - The plan places the packer in the east channel, as the placer does;
+       the band keeps the read registers and the output port.
+     - placed layouts (u_pack in the east channel)
+   * - R21
+     - low
+     - The plan's column heights (2,308 and 2,305 um) did not give its west
+       channel (103.5 um) or say which bound sets 613 rows.
+     - The plan derives the 613 rows from the west column with its places
+       snapped to rows, and gives each figure from the placed macros.
+     - floorplan stage log of the final layout
+   * - R22
+     - low
+     - The plan named the clock pad's site without the end it counts from,
+       and its north tap as a west half that did not match S1's band.
+     - The plan gives the site from the south end and its die position. The
+       taps went with the trunk.
+     - bond list of the final layout
+   * - R23
+     - low
+     - The plan gave no sizes for the 1024x64, 512x64 and 256x48 macros, so
+       the east column could not be checked.
+     - A table of macro sizes and halos, and the east column's sum.
+     - review of the fixed plan
 
 Open weakness
 =============

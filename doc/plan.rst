@@ -503,11 +503,10 @@ Clocks
    ``out_clk``    47.056 ns    generated, ``clk / 4`` on its port
    =============  ===========  ======================================================
 
-``clk`` enters on the west side; its tree (Floorplan, Clock tree) is a placed
-trunk with a balanced tree below each tap. Each tap's tree balances its
-registers and the clock pins of its strips, and the partition's clock pin
-carries the partition's own insertion delay. ``tdm_bclk`` and ``spi_sclk`` get
-small trees at their front ends.
+``clk`` enters on the west side and its tree (Floorplan, Clock tree) balances
+the top's registers, the strips' clock pins and the partition's clock pin,
+which carries the partition's own insertion delay. ``tdm_bclk`` and
+``spi_sclk`` get small trees at their front ends.
 
 ``spi_mosi`` and ``spi_csn`` arrive 45 ns into the 100 ns ``spi_sclk`` period,
 and in test mode the same shifter registers take ``clk`` through the clock
@@ -716,40 +715,23 @@ Clock tree
 ----------
 
 ``clk`` enters at the west side's site 7, counted from the south end, whose
-pad (die y 1,276.7 um) faces the west channel (die y 1,238.4 to 1,341.9 um). Its
-tree is
-built in two parts: a trunk of placed buffers that the layout scripts fix, and
-below each of its taps a tree that the tree builder balances over one region.
+pad (die y 1,276.7 um) faces the west channel (die y 1,238.4 to 1,341.9 um).
+The tree builder builds its tree from the pad over the whole die, bounded by
+a skew limit of 0.2 ns, and balances the registers, the strips' clock pins
+and the partition's clock pin, which carries the partition's own insertion
+delay. The test clock muxes are sinks of the same tree.
 
-.. table:: Top-level branches of clk
-
-   ========  ==================================  =============================================
-   tap       region                              serves
-   ========  ==================================  =============================================
-   west      west channel and west corridor      window writer, S5's pins, the logic placed
-                                                 there, the partition's clock pin
-   south     band of S3, the tables and S4       their capture registers and clock pins
-   north 0   band under the north row, S0        S0's capture registers and clock pin
-   north 1   band under the north row, S1        S1's capture registers and the window's read
-                                                 side
-   north 2   band under the north row, S2        S2 and the output buffer: their read
-                                                 registers and the output port
-   east      east corridor, east channel and     transform, masking, packer, band store,
-             the bay above the notch             transform store
-   ========  ==================================  =============================================
-
-The regions are cut by the macros' places: the north band is everything above
-the partition, split at the east edges of S0 and S1, and the east region is
-everything east of the partition below it.
-
-The trunk runs from the pad east along the west channel to a hub point in the
-west corridor, where the west, south and first two north branches start, and
-on over the partition on Metal5 to the east corridor, where the east and the
-third north branch start. It crosses the partition at the west channel's
-height, between the partition's two SRAMs, whose Metal5 straps are the only
-Metal5 shapes in its abstract. A branch whose taps' registers arrive early gets delay cells
-at its tap, so that the spread of arrival over ``clk``'s registers at the slow
-corner is at most 0.20 ns by the project's clock report.
+Most of the top's registers stand in five places: the west channel, the band
+of S3, the tables and S4, the band under the north row, the east channel with
+the bay above the notch, and the corridors. A placed trunk to one tap in each
+of these, with a tree below each tap and delay ahead of the early taps, was
+tried and dropped (runs/clocks.rst): its taps agreed within 0.14 ns on
+placement estimates but spread by 0.6 ns on the global routes, and its hub
+crowded the corner where the west channel meets the west corridor, so that
+global routing overflowed there. The target is a spread of arrival over
+``clk``'s registers of at most 0.20 ns at the slow corner by the project's
+clock report; runs/clocks.rst gives what the routed tree reaches and what
+limits it.
 
 Power
 =====
@@ -757,7 +739,8 @@ Power
 Six core pairs feed a core ring on TopMetal1 and TopMetal2 that follows the L
 around the notch. The ring's two sides along the notch run inside the core,
 and the notch is obstructed on every layer out to the pad cells, so the kept
-corner holds no metal of the chip. TopMetal1 and TopMetal2 straps cover the core, Metal5 stripes
+corner holds no cell, wire or supply of the chip. Only the die's density fill
+covers it, which whoever adds the DAC removes there and fills again. TopMetal1 and TopMetal2 straps cover the core, Metal5 stripes
 cross every SRAM's Metal4 supply pins, and the cell rails reach TopMetal1
 through via stacks. The partition has Metal5 straps over its SRAMs and supply
 pins on TopMetal1, which the top joins from TopMetal2. Static IR drop is 3% a

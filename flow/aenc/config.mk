@@ -69,19 +69,9 @@ export AENC_UTILIZATION = 52
 export AENC_CELL_AREA ?= 377395
 export MACRO_PLACE_HALO = 20 20
 
-# Tree of clk: a placed trunk to one tap for each region of the floorplan,
-# a tree below each tap, and buffers ahead of the early taps (doc/plan.rst,
-# Clock tree)
-export PRE_CTS_TCL = $(LEVEL_DIR)/clock_trunk.tcl
-export AENC_CLOCK_TRUNK_CELL = sg13g2_buf_16
-export AENC_CLOCK_STEP_CELL = sg13g2_dlygate4sd3_1
-export AENC_CLOCK_STEP = 0.6
-export AENC_CLOCK_DELAY_CELL = sg13g2_buf_4
-export AENC_CLOCK_TOLERANCE = 0.03
-
 # Three delay cells, about 1.9 ns at the slow corner and 0.7 ns at the fast,
 # ahead of the spi_sclk clock mux in the functional mode (sclk_skew.tcl)
-export LEVEL_CTS_TCL = $(LEVEL_DIR)/clock_balance.tcl $(LEVEL_DIR)/sclk_skew.tcl
+export LEVEL_CTS_TCL = $(LEVEL_DIR)/sclk_skew.tcl
 export AENC_SCLK_DELAY_CELL = sg13g2_dlygate4sd3_1
 export AENC_SCLK_DELAY_CELLS = 3
 
@@ -91,7 +81,7 @@ export FOOTPRINT_TCL = $(LEVEL_DIR)/pads.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export TAPCELL_TCL = $(LEVEL_DIR)/rows.tcl
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
-LEVEL_HOOKS = $(AENC_PLAN_FILES) $(QUANT_SCAN) $(LEVEL_CTS_TCL) $(PRE_CTS_TCL)
+LEVEL_HOOKS = $(AENC_PLAN_FILES) $(QUANT_SCAN) $(LEVEL_CTS_TCL)
 
 # Scan flip-flops swapped in after the floorplan and stitched by location
 # after the first global placement. Each chain runs through the top's own
