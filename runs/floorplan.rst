@@ -63,13 +63,23 @@ buffers, 250 of them for slew on detoured nets, and the incremental route
 ended at 2,231 overflowed edges over the tables and the west channel, whose
 height (80 um) sets the whole column.
 
-F5 (floorplan_f5.png) is kept. S5's pins face the west channel, so S0's band
+F5 (floorplan_f5.png, and drawn with its halos and corridors by
+flow/aenc/drawing.tcl in floorplan_aenc.png) is kept. S5's pins face the west channel, so S0's band
 serves S0 alone and five rows hold its capture registers. The 18.9 um that
 this frees goes to the west channel, which the plan now holds to at least 100
 um (103.5 um after row snapping). The die is 3,090 x 2,995 um (9,254,550 um2)
 and the cells of the first synthesis take 51.4% of the area left to them;
 global routing converged to no overflow at a demand of 377,584, the same as
 E3's at 3,050 um.
+
+Routing F5 with 1.0 ns of slew on clk's data paths (the trials above) showed
+what that limit costs: repair strung repeaters along the encoder reset net,
+placed wherever the crowded west channel left room, so that one stage ran
+3 mm from a buffer at (2,259, 1,992) um back to (469, 1,009) um. Recovery on
+that net missed by 7.2 ns after routing with the limit in both modes
+(build/trials/s5), by 0.79 ns after the ECO with it in the functional mode and
+the stock tree (s6), and by 10.85 ns with the placed clock trunk
+(runs/clocks.rst). The limit now holds clk's tree only.
 
 The locked limits give the chip a die of at most 9,315,000 um2, the outline
 that 52% starting utilization implies. Run R3's die of 3,110 um (9,672,100 um2)
@@ -130,7 +140,7 @@ part of the transform were placed in the 370 um bay west of the notch, whose
 only way out was the 11 um slit between S4 and u_obuf. Overflow stood at
 x 1,700 to 2,200 um, y 700 to 900 um.
 
-E3 (floorplan_aenc.png). The output buffer moves up under S2 and shares S2's
+E3 (floorplan_e3.png). The output buffer moves up under S2 and shares S2's
 capture band, where the packer and output port stand next to the upper output
 pads. The band store hangs one halo below it, pins down, and the transform
 store stays on the bay above the notch, pins up, so the transform, masking and
