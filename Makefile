@@ -212,14 +212,25 @@ $(STAMPS)/route.sha: $(BUILD_DIR)/grt.overflow
 
 # ECO on the routed database: the hold cells on paths that still miss setup
 # come out, as far as every hold slack in both modes at the fast and typical
-# corners allows, drivers over their load or slew limit go up one size, and
-# the nets that change are routed again. The extraction is nominal, so the
+# corners allows, repeater chains on those paths are thinned, drivers over
+# their load or slew limit go up one size, and the nets that change are routed
+# again. Where it changed anything, the hold and removal checks that it
+# shortened get delay cells at their pins, in each mode. The extraction is nominal, so the
 # slow corner reads it with 1.12 times the capacitance and the fast corner
 # with 0.88, as sign-off's corners do, and the typical corner as it is.
 
 ECO_DIR = $(BUILD_DIR)/eco
 ECO_FILES = $(ROOT)/flow/common/eco_timing.tcl $(ROOT)/flow/common/eco_select.py $(ROOT)/flow/common/eco_apply.tcl \
+  $(ROOT)/flow/common/fill_rows.tcl $(ROOT)/flow/common/eco_hold_pins.tcl \
   $(ROOT)/flow/common/route_layers.tcl $(ROOT)/flow/common/write_def.tcl
+# Repeater chains on paths that miss setup keep one buffer every 400 um. Hold
+# and removal checks that the ECO leaves under 0.05 ns get a delay cell at
+# their pin, up to 40 of them.
+ECO_CHAIN_STEP ?= 400
+ECO_CHAIN_CELL ?= sg13g2_buf_8
+ECO_HOLD_TARGET ?= 0.05
+ECO_HOLD_MOST ?= 40
+ECO_HOLD_CELL ?= sg13g2_dlygate4sd1_1
 ECO_HOLD_VIEWS = $(foreach mode,func shift,$(foreach corner,fast typ,$(mode)_$(corner)))
 ECO_CAP_slow = 1.12
 ECO_CAP_fast = 0.88
@@ -235,13 +246,15 @@ eco: $(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco.rpt
 
 $(STAMPS)/eco.sha: $(BUILD_DIR)/route.odb $(BUILD_DIR)/route.rpt FORCE
 	@$(STAMP) $@ $(BUILD_DIR)/route.odb $(BUILD_DIR)/route.sdc $(BUILD_DIR)/route_slow.spef $(BUILD_DIR)/route_fast.spef \
-	  $(MODE_SDCS) $(ECO_FILES) $(LEVEL_FILES) --setting "$(SHIFT_SDC) $(HOLD_SLACK_MARGIN) $(TOOL_VERSIONS)"
+	  $(MODE_SDCS) $(ECO_FILES) $(LEVEL_FILES) --setting "$(SHIFT_SDC) $(HOLD_SLACK_MARGIN) $(ECO_CHAIN_STEP) $(ECO_CHAIN_CELL) \
+	  $(ECO_HOLD_TARGET) $(ECO_HOLD_MOST) $(ECO_HOLD_CELL) $(TOOL_VERSIONS)"
 
 $(BUILD_DIR)/eco.odb: $(STAMPS)/eco.sha
 	@rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)
 	@$(call eco_scale,slow,slow) && $(call eco_scale,fast,fast) && $(call eco_scale,slow,typ) \
 	  || { echo "$(LEVEL): no '*C_UNIT 1 PF' line to scale in the route stage's SPEF"; exit 1; }
 	$(call logged,eco_setup,ECO_STEP=setup ECO_OUT=$(ECO_DIR)/setup.txt ECO_ELECTRICAL=$(ECO_DIR)/electrical.txt \
+	  ECO_CHAINS=$(ECO_DIR)/chains.txt ECO_CHAIN_STEP=$(ECO_CHAIN_STEP) \
 	  $(call eco_timing,func,slow))
 	$(call logged,eco_hold_func_fast,$(call eco_hold,func,fast))
 	$(call logged,eco_hold_func_typ,$(call eco_hold,func,typ))
@@ -252,7 +265,17 @@ $(BUILD_DIR)/eco.odb: $(STAMPS)/eco.sha
 	  --out $(ECO_DIR)/cells.txt --report $(ECO_DIR)/select.rpt
 	$(call logged,eco_apply,CORNER_LIBS="$(call corner_libs,slow)" STAGE_DB=$(BUILD_DIR)/route.odb STAGE_OUT=$(ECO_DIR)/eco.odb \
 	  ECO_CELLS=$(ECO_DIR)/cells.txt ECO_ELECTRICAL=$(ECO_DIR)/electrical.txt ECO_DRC=$(ECO_DIR)/drc.rpt \
+	  ECO_CHAINS=$(ECO_DIR)/chains.txt ECO_CHAIN_CELL=$(ECO_CHAIN_CELL) ECO_CHANGED=$(ECO_DIR)/changed \
 	  $(PNR_RUN) $(ROOT)/flow/common/eco_apply.tcl)
+	@if [ -e $(ECO_DIR)/changed ]; then for sdc in $(MODE_SDCS); do mode=$$(basename $$sdc .sdc); \
+	  echo "$(LEVEL): eco_hold $$mode"; ( STAGE_DB=$(ECO_DIR)/eco.odb MODE_SDC=$$sdc LIBS_slow="$(call corner_libs,slow)" \
+	    LIBS_fast="$(call corner_libs,fast)" LIBS_typ="$(call corner_libs,typ)" ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) \
+	    ECO_HOLD_MOST=$(ECO_HOLD_MOST) ECO_HOLD_CELL=$(ECO_HOLD_CELL) $(PNR_RUN) $(ROOT)/flow/common/eco_hold_pins.tcl ) \
+	    > $(LOGS)/eco_hold_$$mode.log 2>&1 || { tail -n 40 $(LOGS)/eco_hold_$$mode.log; echo "$(LEVEL): eco_hold $$mode failed"; exit 1; }; \
+	  grep "^ECO hold" $(LOGS)/eco_hold_$$mode.log; done; fi
+	@if [ -e $(ECO_DIR)/changed ]; then echo "$(LEVEL): eco_fill"; \
+	  STAGE_DB=$(ECO_DIR)/eco.odb $(PNR_RUN) $(ROOT)/flow/common/fill_rows.tcl > $(LOGS)/eco_fill.log 2>&1 \
+	    || { tail -n 40 $(LOGS)/eco_fill.log; echo "$(LEVEL): eco_fill failed"; exit 1; }; fi
 	@cp $(BUILD_DIR)/route.sdc $(BUILD_DIR)/eco.sdc
 	$(call logged,eco_def,STAGE_DB=$(ECO_DIR)/eco.odb STAGE_DEF=$(BUILD_DIR)/eco.def \
 	  STAGE_NETLIST=$(BUILD_DIR)/eco.v $(PNR_RUN) $(ROOT)/flow/common/write_def.tcl)

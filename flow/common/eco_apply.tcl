@@ -1,6 +1,8 @@
-# ECO on the routed stage: the hold cells that eco_select.py chose come out,
-# drivers over their load or slew limit go up one size, the rows get filler
-# again, and the nets that changed are routed anew
+# ECO on the routed stage: the hold cells and chain repeaters that
+# eco_select.py chose come out, the repeaters that a chain keeps go up to
+# ECO_CHAIN_CELL, drivers over their load or slew limit go up one size, and
+# the nets that changed are routed anew. The rows get their filler back once
+# the hold cells after the ECO stand.
 
 foreach lib $::env(CORNER_LIBS) { read_liberty $lib }
 read_db $::env(STAGE_DB)
@@ -27,7 +29,26 @@ proc signal_nets {inst} {
 
 set removals [words $::env(ECO_CELLS)]
 set drivers [words $::env(ECO_ELECTRICAL)]
-if {[llength $removals] == 0 && [llength $drivers] == 0} {
+
+# Repeater chains on paths that miss setup: the kept buffers go up to
+# ECO_CHAIN_CELL and the others come out with the hold cells. A buffer that
+# another path keeps stays.
+set channel [open $::env(ECO_CHAINS)]
+set chain_keep {}
+set chain_out {}
+foreach line [split [read $channel] \n] {
+  if {[llength $line] == 0} continue
+  if {[llength $line] != 2 || [lindex $line 0] ni {keep remove}} { error "unparsed line in $::env(ECO_CHAINS): $line" }
+  lassign $line verdict name
+  if {$verdict eq "keep"} { lappend chain_keep $name } else { lappend chain_out $name }
+}
+close $channel
+set chain_keep [lsort -unique $chain_keep]
+set chain_out [lmap name [lsort -unique $chain_out] { expr {$name in $chain_keep ? [continue] : $name} }]
+set removals [lsort -unique [concat $removals $chain_out]]
+puts "ECO: [llength $chain_out] chain buffers out, [llength $chain_keep] kept"
+
+if {[llength $removals] == 0 && [llength $drivers] == 0 && [llength $chain_keep] == 0} {
   puts "ECO: nothing to change"
   write_db $::env(STAGE_OUT)
   exit
@@ -52,9 +73,20 @@ if {[llength $removals]} {
   }
 }
 
+# Kept chain buffers at ECO_CHAIN_CELL
+set resized {}
+set chain_cell [$db findMaster $::env(ECO_CHAIN_CELL)]
+foreach name $chain_keep {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} continue
+  if {[[$inst getMaster] getWidth] >= [$chain_cell getWidth]} continue
+  $inst swapMaster $chain_cell
+  lappend resized $inst
+  lappend nets {*}[signal_nets $inst]
+}
+
 # Drivers one size up, placed where there is room while every other cell
 # stays locked
-set resized {}
 foreach name $drivers {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} { error "no cell $name" }
@@ -93,11 +125,11 @@ foreach name [lsort -unique $nets] {
   if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 global_route -end_incremental
-filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 detailed_route -output_drc $::env(ECO_DRC) -verbose 1
 check_antennas
-puts "ECO: [llength $removals] hold cells out, [llength $resized] drivers resized,\
+puts "ECO: [llength $removals] hold cells and repeaters out, [llength $resized] cells resized,\
   [llength [lsort -unique $nets]] nets routed again"
+close [open $::env(ECO_CHANGED) w]
 
 write_db $::env(STAGE_OUT)

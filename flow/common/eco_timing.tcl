@@ -38,6 +38,43 @@ if {$::env(ECO_STEP) eq "setup"} {
   }
   puts "ECO setup: [llength $paths] endpoints miss setup"
 
+  # Repeater chains on those paths. Repair strings buffers with one load each
+  # along long reset nets, placed wherever crowded rows leave room. A chain
+  # keeps one buffer every ECO_CHAIN_STEP um along the path, which the ECO
+  # sizes up, and the others come out. The few hold and removal checks that
+  # this shortens too far get delay cells after the ECO (eco_hold_pins.tcl).
+  set chains [open $::env(ECO_CHAINS) w]
+  set step [expr {$::env(ECO_CHAIN_STEP) * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  foreach path $paths {
+    set endpoint [get_full_name [get_property $path endpoint]]
+    set slack [get_property $path slack]
+    set kept ""
+    set previous ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      set delay [expr {$previous eq "" ? 0 : $arrival - $previous}]
+      set previous $arrival
+      if {[get_property $pin direction] ne "output"} continue
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell eq "" || ![string match sg13g2_buf_* [get_property $cell ref_name]] || [hold_cell $cell]} {
+        set kept ""
+        continue
+      }
+      set name [get_full_name $cell]
+      set inst [[ord::get_db_block] findInst $name]
+      set loads [expr {[llength [[[$inst findITerm X] getNet] getITerms]] - 1}]
+      lassign [$inst getLocation] x y
+      if {$kept ne "" && $loads == 1 && abs($x - [lindex $kept 0]) + abs($y - [lindex $kept 1]) < $step} {
+        puts $chains "remove $name"
+      } else {
+        set kept [list $x $y]
+        puts $chains "keep $name"
+      }
+    }
+  }
+  close $chains
+
   # Drivers over their load or slew limit. Pad cells and their bond pads
   # drive the board, whose load their Liberty limits leave out.
   set electrical [open $::env(ECO_ELECTRICAL) w]
@@ -60,10 +97,15 @@ if {$::env(ECO_STEP) eq "setup"} {
   close $channel
   foreach name [lsort -unique $cells] {
     set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
-    set path [find_timing_paths -path_delay min -through $output -group_path_count 1]
-    if {[llength $path] == 0} {
+    # One path a group comes back; the worst of them bounds the cell
+    set found [find_timing_paths -path_delay min -through $output -group_path_count 1]
+    if {[llength $found] == 0} {
       puts $out "$name none 0"
       continue
+    }
+    set path [lindex $found 0]
+    foreach other $found {
+      if {[get_property $other slack] < [get_property $path slack]} { set path $other }
     }
     set previous ""
     set delay ""
