@@ -1,6 +1,70 @@
-======================================
-Skew of ``clk`` on the 3,050 um layout
-======================================
+=============
+Skew of clk
+=============
+
+Release 1.2: the 3,090 x 2,995 um layout
+========================================
+
+The target is a spread of arrival over ``clk``'s registers of at most 0.20 ns
+at the slow corner by ``make clocks``. The routed F5 layout of run R8 spreads
+them over 0.400 ns (0.204 ns at the fast corner), against 0.432 ns on v1.1's
+R7. The target is missed.
+
+.. table:: Arrival of clk at the top's registers, slow corner, R8 (ns)
+
+   ===========================================  =========  =====  =====  =====  ======
+   region                                       registers  least  mean   most   spread
+   ===========================================  =========  =====  =====  =====  ======
+   east channel, bay above the notch, corridor  2,753      2.042  2.138  2.380  0.338
+   band of S0                                   80         2.219  2.293  2.399  0.180
+   band of S1                                   312        2.300  2.342  2.407  0.107
+   band of S2 and the output buffer             218        2.217  2.257  2.351  0.134
+   band of S3, the tables and S4                362        2.258  2.321  2.419  0.161
+   west channel and west corridor               110        2.291  2.345  2.441  0.150
+   all                                          3,835      2.042  2.187  2.441  0.400
+   ===========================================  =========  =====  =====  =====  ======
+
+Two things set the figure. The east region, with 72% of the registers, spreads
+by 0.338 ns on its own: its earliest registers (the transform's band-energy
+sums) stand in the bay beside the notch, its latest at the top of the east
+corridor. And its mean is 0.15 to 0.21 ns earlier than every other region's,
+which the tree reaches from the pad through the corridors past the macros.
+The latest registers are S5's capture registers in the west channel.
+
+We designed a tree from the floorplan first (commit e0f3aef): a placed trunk
+of buffers from the pad along the west channel to a hub in the west corridor
+and over the partition to one in the east corridor, with one tap for each of
+six regions (the west channel, the band of S3 and S4, three parts of the north
+band, and the east region), the tree builder's tree below each tap, and
+delay cells ahead of the early taps until their registers' mean arrivals
+agreed within 0.03 ns on placement estimates.
+
+.. table:: Trunk against the tree builder's tree on F5 (spread of clk, ns)
+
+   ==========================================  =====================  ============  ================
+   tree                                        placement estimates    global route  result
+   ==========================================  =====================  ============  ================
+   trunk, hub at the west channel's height     0.142                  0.464         routes (t7)
+   trunk with the test muxes on a leaf net     -                      0.597         routed; recovery
+                                                                                    missed
+   trunk, hub half way up the west corridor    -                      -             1,071 overflowed
+                                                                                    edges
+   tree builder's tree from the pad (R8)       -                      0.420         routes; 0.400
+                                                                                    routed
+   ==========================================  =====================  ============  ================
+
+The taps agreed on placement estimates, but each tap's own tree spread by up to
+0.42 ns on the global routes (the band of S0 at 0.417), and the hub's cells
+crowded the corner where the west channel meets the west corridor, where
+global routing then overflowed. The trunk also needs the test clock muxes
+placed by hand (a mux on the pad's net clocks the SPI registers early in shift,
+and the shift repair's hold cells then cost the functional SPI paths 11.5 ns
+of setup). It was dropped. Closing the figure needs the east region split
+into trees that start at its own corridor, and a tree whose top levels are
+judged on routed wires; both are left to the next layout release.
+
+Release 1.1: the 3,050 um layout
+================================
 
 The tree of ``clk`` spreads its registers' arrival over 0.432 ns at the slow
 corner on the chip's final layout of run R7 (runs/clocks.txt, ``make
