@@ -6,11 +6,11 @@ Release 1.2: the 3,090 x 2,995 um layout
 ========================================
 
 The target is a spread of arrival over ``clk``'s registers of at most 0.20 ns
-at the slow corner by ``make clocks``. The routed F5 layout of run R8 spreads
-them over 0.400 ns (0.204 ns at the fast corner), against 0.432 ns on v1.1's
+at the slow corner by ``make clocks``. The routed F5 layout of run R9 spreads
+them over 0.399 ns (0.204 ns at the fast corner), against 0.432 ns on v1.1's
 R7. The target is missed.
 
-.. table:: Arrival of clk at the top's registers, slow corner, R8 (ns)
+.. table:: Arrival of clk at the top's registers, slow corner, R9 (ns)
 
    ===========================================  =========  =====  =====  =====  ======
    region                                       registers  least  mean   most   spread
@@ -21,7 +21,7 @@ R7. The target is missed.
    band of S2 and the output buffer             218        2.217  2.257  2.351  0.134
    band of S3, the tables and S4                362        2.258  2.321  2.419  0.161
    west channel and west corridor               110        2.291  2.345  2.441  0.150
-   all                                          3,835      2.042  2.187  2.441  0.400
+   all                                          3,835      2.042  2.187  2.441  0.399
    ===========================================  =========  =====  =====  =====  ======
 
 Two things set the figure. The east region, with 72% of the registers, spreads
@@ -49,7 +49,7 @@ agreed within 0.03 ns on placement estimates.
                                                                                     missed
    trunk, hub half way up the west corridor    -                      -             1,071 overflowed
                                                                                     edges
-   tree builder's tree from the pad (R8)       -                      0.420         routes; 0.400
+   tree builder's tree from the pad (R9)       -                      0.420         routes; 0.399
                                                                                     routed
    ==========================================  =====================  ============  ================
 

@@ -17,15 +17,15 @@ aenc,timed_endpoints,27617
 aenc,wire_length_um,2.74536e+06
 quant,bench_block_cycles,13376
 quant,bench_turnaround_cycles,8
-quant,cell_area_um2,281854
-quant,core_area_um2,407378
-quant,die_area_um2,595769
+quant,cell_area_um2,280697
+quant,core_area_um2,582441
+quant,die_area_um2,595998
 quant,excepted_endpoints,0
 quant,exceptions,2
-quant,hold_slack_ns,0.12834
+quant,hold_slack_ns,0.132739
 quant,period_ns,11.764
-quant,power_mw,4.27049
-quant,setup_slack_ns,1.28063
+quant,power_mw,4.28358
+quant,setup_slack_ns,1.37758
 quant,synth_cells,11244
 quant,timed_endpoints,16548
-quant,wire_length_um,628279
+quant,wire_length_um,641400
