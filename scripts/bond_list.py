@@ -194,9 +194,11 @@ def build(arguments):
 
     # Sites: the pad rows run between the corner cells, each cut into equal
     # sites
+    # each side on its own length, since the die may be a rectangle
     per_side = arguments.leads // 4
     row_start = max(min(box[2] for box in corners) - x0, min(box[3] for box in corners) - y0)
-    pitch = ((x1 - x0) - 2 * row_start) / per_side
+    pitches = {"west": ((y1 - y0) - 2 * row_start) / per_side, "east": ((y1 - y0) - 2 * row_start) / per_side,
+               "south": ((x1 - x0) - 2 * row_start) / per_side, "north": ((x1 - x0) - 2 * row_start) / per_side}
 
     entries = {}
     for name, item in sorted(pads.items()):
@@ -205,7 +207,7 @@ def build(arguments):
         distance = {"west": cx - x0, "east": x1 - cx, "south": cy - y0, "north": y1 - cy}
         side = min(distance, key=distance.get)
         along = (cy - y0) if side in ("west", "east") else (cx - x0)
-        place = (along - row_start) / pitch + 0.5
+        place = (along - row_start) / pitches[side] + 0.5
         site = round(place)
         if abs(place - site) > 0.25 or not 1 <= site <= per_side:
             failures.append(f"{name} at ({cx:.1f}, {cy:.1f}) is off the sites of the {side} side")
@@ -278,6 +280,7 @@ def build(arguments):
               if item[0] in sizes and sizes[item[0]][2] == "BLOCK"]
     corner = free_corner(rows, blocks, units)
     for side, site in sorted(notch & empty):
+        pitch = pitches[side]
         low = row_start + pitch * (site - 1)
         span = (x0 + low, x0 + low + pitch) if side == "south" else (y0 + low, y0 + low + pitch)
         reach = (corner[0], corner[2]) if side == "south" else (corner[1], corner[3])
@@ -288,10 +291,10 @@ def build(arguments):
                                  "lead": lead_number(side, site, per_side), "signal": None, "supply": False,
                                  "bond_x": None, "bond_y": None}
     ring = {"corner": corner, "row_start": row_start}
-    return sorted(entries.values(), key=lambda entry: entry["lead"]), die, pitch, ring, failures
+    return sorted(entries.values(), key=lambda entry: entry["lead"]), die, pitches, ring, failures
 
 
-def write_rst(entries, die, pitch, ring, arguments):
+def write_rst(entries, die, pitches, ring, arguments):
     width = die[2] - die[0]
     height = die[3] - die[1]
     pads = [entry for entry in entries if entry["instance"]]
@@ -309,7 +312,8 @@ def write_rst(entries, die, pitch, ring, arguments):
              f"The die is {width:,.1f} x {height:,.1f} um and goes into a {arguments.leads}-lead QFN. Lead 1 is "
              "at the north end of the west side, and the leads count anticlockwise seen from above: down the "
              "west side, east along the south side, up the east side and west along the north side. Each side "
-             f"has {arguments.leads // 4} pad sites {pitch:.3f} um apart, numbered from the south end of the west "
+             f"has {arguments.leads // 4} pad sites, {pitches['north']:.3f} um apart on the north and south "
+             f"sides and {pitches['west']:.3f} um on the west and east, numbered from the south end of the west "
              "and east sides and from the west end of the north and south sides, as in the pad plan.", "",
              f"{len(pads)} sites hold a pad: {len(pads) - sum(supplies.values())} signals and " +
              ", ".join(f"{count} {name}" for name, count in sorted(supplies.items())) + ". The "
@@ -360,7 +364,7 @@ def main():
     parser.add_argument("--csv", type=Path)
     arguments = parser.parse_args()
     try:
-        entries, die, pitch, ring, failures = build(arguments)
+        entries, die, pitches, ring, failures = build(arguments)
     except (OSError, Unreadable) as problem:
         print(f"bond list: cannot read the layout or the plan: {problem}")
         return 1
@@ -369,10 +373,10 @@ def main():
     if failures:
         print(f"bond list: FAIL, {len(failures)} differences between the layout and the plan")
         return 1
-    write_rst(entries, die, pitch, ring, arguments)
+    write_rst(entries, die, pitches, ring, arguments)
     pads = sum(1 for entry in entries if entry["instance"])
     print(f"bond list: {len(entries)} leads, {pads} pads, {len(entries) - pads} empty beside the notch, "
-          f"site pitch {pitch:.3f} um, written to {arguments.out}")
+          f"site pitch {pitches['north']:.3f} um north and south, {pitches['west']:.3f} um west and east, written to {arguments.out}")
     return 0
 
 
