@@ -64,6 +64,17 @@ run's record is the section named in the last column.
                   PASS
    S13     aenc   make signoff from a clean checkout:  +1.218     0       +0.072 (fast)    -         0    -         release-1.1.rst
                   whole run of the rebuilt chip: OPEN
+   P8      aenc   F1: S4 under S1, partition on the    +0.518     0       -0.673 / -0.280  19,169    -    70.2%     floorplan.rst
+                  south edge, 3,050 x 3,007 um
+   P9      aenc   F2: wider hub, partition 685 x 869   +1.203     0       -0.634 / -0.262  0         -    67.7%     floorplan.rst
+                  um, 3,110 x 2,993 um
+   P10     aenc   F3: partition on the north edge,     +0.153     0       -0.600 / -0.249  152,796   -    78.8%     floorplan.rst
+                  3,050 x 3,019 um
+   P11     aenc   F4: E3 with five-row middle bands,   +0.914     0       -0.680 / -0.282  3,799     -    70.6%     floorplan.rst
+                  3,050 x 3,015 um
+   P12     aenc   F5: F2 at 3,090 x 2,995 um, S0's     +1.238     0       -0.635 / -0.262  0         -    69.3%     floorplan.rst
+                  band trimmed, west channel 100 um
+   R8      quant  665 x 896 um outline for F5          +1.382     0       +0.390 / +0.133  0         0    68.9%     stages.txt
    ======  =====  ===================================  =========  ======  ===============  ========  ===  ========  ====================
 
 Utilization is of the rows open to cells (P and R runs) or of the core (S
