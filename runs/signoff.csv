@@ -1,20 +1,20 @@
 name,figure,value
 aenc,bench_block_cycles,13376
 aenc,bench_turnaround_cycles,8
-aenc,cell_area_um2,505621
-aenc,core_area_um2,4.08401e+06
-aenc,die_area_um2,9.3025e+06
+aenc,cell_area_um2,504971
+aenc,core_area_um2,4.02476e+06
+aenc,die_area_um2,9.25455e+06
 aenc,excepted_endpoints,596
 aenc,exceptions,19
-aenc,hold_slack_ns,0.071653
+aenc,hold_slack_ns,0.042275
 aenc,max_delays_ns,11.764
 aenc,multicycles,5
 aenc,period_ns,11.764
-aenc,power_mw,26.2651
-aenc,setup_slack_ns,1.21787
-aenc,synth_cells,23288
+aenc,power_mw,25.006
+aenc,setup_slack_ns,0.103571
+aenc,synth_cells,23463
 aenc,timed_endpoints,27617
-aenc,wire_length_um,2.74536e+06
+aenc,wire_length_um,2.81837e+06
 quant,bench_block_cycles,13376
 quant,bench_turnaround_cycles,8
 quant,cell_area_um2,280697
