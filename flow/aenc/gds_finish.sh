@@ -17,7 +17,9 @@ height=$(python3 -c "print(($y1 - $y0) / $units)")
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 
+# The kit's seal ring script lays its width along y and its height along x,
+# which a square die hid: the die's height goes in as its width
 klayout -n sg13g2 -zz -r "$scripts/sealring.py" \
-  -rd width="$width" -rd height="$height" -rd input="$GDS_IN" -rd output="$work/sealed.gds"
+  -rd width="$height" -rd height="$width" -rd input="$GDS_IN" -rd output="$work/sealed.gds"
 
 FILL_IN=$work/sealed.gds "$common/fill.sh"
