@@ -128,6 +128,37 @@ global_route -end_incremental
 check_placement -verbose
 detailed_route -output_drc $::env(ECO_DRC) -verbose 1
 check_antennas
+
+# A hardened block's abstract gives its inputs no gate area, so the router
+# takes them for no gate at all, and a long net into one can break the
+# antenna rule in the GDS. Each such input counts here as the smallest gate of
+# the kit's cells, and the nets that then break the rule are repaired and
+# routed again.
+set smallest [$db findMaster $::env(ECO_GATE_CELL)]
+set gate_model [[$smallest findMTerm A] getDefaultAntennaModel]
+set counted 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [string match RM_IHPSG13_* [$master getName]]} continue
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ne "SIGNAL" || [$mterm hasDefaultAntennaModel]} continue
+    $mterm createDefaultAntennaModel
+    foreach entry [$gate_model getGateArea] {
+      lassign $entry area layer
+      [$mterm getDefaultAntennaModel] addGateAreaEntry $area $layer
+    }
+    incr counted
+  }
+}
+if {$counted} {
+  set broken [check_antennas]
+  puts "ECO: $broken nets break the antenna rule with $counted block inputs counted as gates"
+  if {$broken} {
+    repair_antennas $::env(ECO_DIODE_CELL)
+    detailed_route -output_drc $::env(ECO_DRC) -verbose 1
+    if {[set left [check_antennas]]} { error "$left nets still break the antenna rule" }
+  }
+}
 puts "ECO: [llength $removals] hold cells and repeaters out, [llength $resized] cells resized,\
   [llength [lsort -unique $nets]] nets routed again"
 close [open $::env(ECO_CHANGED) w]
