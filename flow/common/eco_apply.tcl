@@ -141,8 +141,9 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock] || [string match RM_IHPSG13_* [$master getName]]} continue
   foreach mterm [$master getMTerms] {
-    if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ne "SIGNAL" || [$mterm hasDefaultAntennaModel]} continue
-    $mterm createDefaultAntennaModel
+    if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ne "SIGNAL"} continue
+    if {![$mterm hasDefaultAntennaModel]} { $mterm createDefaultAntennaModel }
+    if {[llength [[$mterm getDefaultAntennaModel] getGateArea]]} continue
     foreach entry [$gate_model getGateArea] {
       lassign $entry area layer
       [$mterm getDefaultAntennaModel] addGateAreaEntry $area $layer
