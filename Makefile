@@ -231,8 +231,8 @@ ECO_CHAIN_CELL ?= sg13g2_buf_8
 ECO_HOLD_TARGET ?= 0.05
 ECO_HOLD_MOST ?= 40
 ECO_HOLD_CELL ?= sg13g2_dlygate4sd1_1
-# A block's inputs count as this cell's input for the antenna rule
-ECO_GATE_CELL ?= sg13g2_inv_1
+# Antenna repair after the ECO keeps 30% below the limits
+ECO_ANTENNA_MARGIN ?= 30
 ECO_DIODE_CELL ?= sg13g2_antennanp
 ECO_HOLD_VIEWS = $(foreach mode,func shift,$(foreach corner,fast typ,$(mode)_$(corner)))
 ECO_CAP_slow = 1.12
@@ -250,7 +250,7 @@ eco: $(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco.rpt
 $(STAMPS)/eco.sha: $(BUILD_DIR)/route.odb $(BUILD_DIR)/route.rpt FORCE
 	@$(STAMP) $@ $(BUILD_DIR)/route.odb $(BUILD_DIR)/route.sdc $(BUILD_DIR)/route_slow.spef $(BUILD_DIR)/route_fast.spef \
 	  $(MODE_SDCS) $(ECO_FILES) $(LEVEL_FILES) --setting "$(SHIFT_SDC) $(HOLD_SLACK_MARGIN) $(ECO_CHAIN_STEP) $(ECO_CHAIN_CELL) \
-	  $(ECO_HOLD_TARGET) $(ECO_HOLD_MOST) $(ECO_HOLD_CELL) $(ECO_GATE_CELL) $(ECO_DIODE_CELL) $(TOOL_VERSIONS)"
+	  $(ECO_HOLD_TARGET) $(ECO_HOLD_MOST) $(ECO_HOLD_CELL) $(ECO_ANTENNA_MARGIN) $(ECO_DIODE_CELL) $(TOOL_VERSIONS)"
 
 $(BUILD_DIR)/eco.odb: $(STAMPS)/eco.sha
 	@rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)
@@ -269,7 +269,7 @@ $(BUILD_DIR)/eco.odb: $(STAMPS)/eco.sha
 	$(call logged,eco_apply,CORNER_LIBS="$(call corner_libs,slow)" STAGE_DB=$(BUILD_DIR)/route.odb STAGE_OUT=$(ECO_DIR)/eco.odb \
 	  ECO_CELLS=$(ECO_DIR)/cells.txt ECO_ELECTRICAL=$(ECO_DIR)/electrical.txt ECO_DRC=$(ECO_DIR)/drc.rpt \
 	  ECO_CHAINS=$(ECO_DIR)/chains.txt ECO_CHAIN_CELL=$(ECO_CHAIN_CELL) ECO_CHANGED=$(ECO_DIR)/changed \
-	  ECO_GATE_CELL=$(ECO_GATE_CELL) ECO_DIODE_CELL=$(ECO_DIODE_CELL) \
+	  ECO_ANTENNA_MARGIN=$(ECO_ANTENNA_MARGIN) ECO_DIODE_CELL=$(ECO_DIODE_CELL) \
 	  $(PNR_RUN) $(ROOT)/flow/common/eco_apply.tcl)
 	@if [ -e $(ECO_DIR)/changed ]; then for sdc in $(MODE_SDCS); do mode=$$(basename $$sdc .sdc); \
 	  echo "$(LEVEL): eco_hold $$mode"; ( STAGE_DB=$(ECO_DIR)/eco.odb MODE_SDC=$$sdc LIBS_slow="$(call corner_libs,slow)" \

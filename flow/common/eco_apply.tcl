@@ -129,37 +129,14 @@ check_placement -verbose
 detailed_route -output_drc $::env(ECO_DRC) -verbose 1
 check_antennas
 
-# A hardened block's abstract gives its inputs no gate area, so the router
-# takes them for no gate at all, and a long net into one can break the
-# antenna rule in the GDS. Each such input counts here as the smallest gate of
-# the kit's cells, and the nets that then break the rule are repaired and
-# routed again.
-set smallest [$db findMaster $::env(ECO_GATE_CELL)]
-set gate_model [[$smallest findMTerm A] getDefaultAntennaModel]
-set counted 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock] || [string match RM_IHPSG13_* [$master getName]]} continue
-  foreach mterm [$master getMTerms] {
-    if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ne "SIGNAL"} continue
-    if {![$mterm hasDefaultAntennaModel]} { $mterm createDefaultAntennaModel }
-    if {[llength [[$mterm getDefaultAntennaModel] getGateArea]]} continue
-    foreach entry [$gate_model getGateArea] {
-      lassign $entry area layer
-      [$mterm getDefaultAntennaModel] addGateAreaEntry $area $layer
-    }
-    incr counted
-  }
-}
-if {$counted} {
-  set broken [check_antennas]
-  puts "ECO: $broken nets break the antenna rule with $counted block inputs counted as gates"
-  if {$broken} {
-    repair_antennas $::env(ECO_DIODE_CELL)
-    detailed_route -output_drc $::env(ECO_DRC) -verbose 1
-    if {[set left [check_antennas]]} { error "$left nets still break the antenna rule" }
-  }
-}
+# Antenna ratios with a margin. Sign-off reads a net into a hardened block's
+# input by lower layers' area too: u_mask.thr_data_q[1] came out at 213 on
+# Metal4 there, where the router counts 144 against 200. Nets over
+# 100 - ECO_ANTENNA_MARGIN percent of the limit are repaired and routed again.
+set broken [repair_antennas $::env(ECO_DIODE_CELL) -ratio_margin $::env(ECO_ANTENNA_MARGIN)]
+puts "ECO: antenna repair within a margin of $::env(ECO_ANTENNA_MARGIN)%: [llength $broken] diodes"
+detailed_route -output_drc $::env(ECO_DRC) -verbose 1
+if {[set left [check_antennas]]} { error "$left nets still break the antenna rule" }
 puts "ECO: [llength $removals] hold cells and repeaters out, [llength $resized] cells resized,\
   [llength [lsort -unique $nets]] nets routed again"
 close [open $::env(ECO_CHANGED) w]
