@@ -302,6 +302,11 @@ def fill_part(part, parts):
     for name in names:
         if name in METALS:
             fill_metal(result, fill_top, name, inside, blocked[name], tiles, part, parts)
+
+    # Fill cells that this part's tiles never placed
+    for cell in list(result.top_cells()):
+        if cell.cell_index() != fill_top.cell_index():
+            result.delete_cell(cell.cell_index())
     result.write(output, GDS)
 
 
