@@ -75,6 +75,24 @@ run's record is the section named in the last column.
    P12     aenc   F5: F2 at 3,090 x 2,995 um, S0's     +1.238     0       -0.635 / -0.262  0         -    69.3%     floorplan.rst
                   band trimmed, west channel 100 um
    R8      quant  665 x 896 um outline for F5          +1.382     0       +0.390 / +0.133  0         0    68.9%     stages.txt
+   R9      aenc   F5 routed, ECO thins repair chains   +0.416     0       +0.275 / +0.120  0         0    71.9%     stages.txt
+                  (148 out) and adds 3 hold cells
+   R10     aenc   R9 with antenna repair in the ECO    +0.416     0       +0.275 / +0.120  0         0    71.9%     release-1.2.rst
+                  stage (1 diode)
+   S14     quant  full sign-off of R8: FAIL on the     +1.378     0       +0.133 (fast)    -         0    -         release-1.2.rst
+                  stale record only
+   S15     aenc   sign-off of R9, slack, power,        +0.104     0       +0.042 (fast)    -         -    -         release-1.2.rst
+                  routing and others (--only)
+   S16     quant  --release run of R8: PASS            +1.378     0       +0.133 (fast)    -         0    -         release-1.2.rst
+   S17     quant  make signoff from a clean checkout   +1.378     0       +0.133 (fast)    -         0    -         release-1.2.rst
+                  of 2d87864: PASS
+   S18     aenc   make signoff from a clean checkout   +0.104     0       +0.042 (fast)    -         0    -         release-1.2.rst
+                  of 2d87864: OPEN on the three rows
+   S19     quant  --release run of the rebuilt R8:     +1.378     0       +0.133 (fast)    -         0    -         release-1.2.rst
+                  PASS
+   S20     aenc   --release run of R10: FAIL; run      +0.104     0       +0.042 (fast)    -         -    -         release-1.2.rst
+                  without the partition's run in its
+                  default folder (see record)
    ======  =====  ===================================  =========  ======  ===============  ========  ===  ========  ====================
 
 Utilization is of the rows open to cells (P and R runs) or of the core (S
