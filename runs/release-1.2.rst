@@ -21,7 +21,7 @@ What changed
    partition outline                625.44 x 952.56 um      665.28 x 895.86 um      S17
    worst setup slack, slow          +1.218 ns               +0.104 ns               S18
    worst hold slack, fast           +0.072 ns               +0.042 ns               S18
-   hold cells                       947                     916 + 3 ECO delay cells R10
+   hold cells                       947                     916 + 3 (ECO)           R10
    skew of clk, slow (make clocks)  0.432 ns                0.399 ns                R10
    power, workload                  26.3 mW                 25.0 mW                 S18
    cells / cell area                30,815 / 505,621 um2    31,090 / 504,971 um2    R10
