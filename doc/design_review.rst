@@ -165,7 +165,8 @@ that shows it.
        does not fit between the bands of S4 and S1, and a wider partition
        narrows the corridors. 53% is within the one point that the chip's
        target allows.
-     - target check on the final layouts (quant 53.0%)
+     - target check on the final layouts R8 and R10 (quant 52.9%, chip
+       51.4%); whole sign-off of the partition S17 and S21
    * - R18
      - low
      - The plan said the core ring follows the L around the notch, which
@@ -173,14 +174,16 @@ that shows it.
      - The plan says that the ring's notch sides run inside the core and that
        the notch is obstructed on every layer; only the die's fill covers the
        corner, which the integration notes say.
-     - target check keepouts/notch; DRC of the chip
+     - target check keepouts/notch on R10; DRC of the chip with density in
+       S18
    * - R19
      - medium
      - The clock trunk crosses the partition on Metal5 with no track kept for
        it; the partition's SRAMs carry Metal5 straps.
      - The trunk was dropped after trials (runs/clocks.rst); the tree builder's
        tree from the pad crosses the partition nowhere.
-     - global and detailed route of the chip without violations; DRC
+     - R10's global route without overflow and detailed route without
+       violations; DRC in S18
    * - R20
      - medium
      - S2's shared band holds 29,653 um2 of rows, too little for the packer's
@@ -188,27 +191,29 @@ that shows it.
        where the plan put the packer.
      - The plan places the packer in the east channel, as the placer does;
        the band keeps the read registers and the output port.
-     - placed layouts (u_pack in the east channel)
+     - placed layout of R10 (u_pack in the east channel,
+       runs/place_aenc.png)
    * - R21
      - low
      - The plan's column heights (2,308 and 2,305 um) did not give its west
        channel (103.5 um) or say which bound sets 613 rows.
      - The plan derives the 613 rows from the west column with its places
        snapped to rows, and gives each figure from the placed macros.
-     - floorplan stage log of the final layout
+     - floorplan stage log of R10 (613 rows); target check
+       utilization/first
    * - R22
      - low
      - The plan named the clock pad's site without the end it counts from,
        and its north tap as a west half that did not match S1's band.
      - The plan gives the site from the south end and its die position. The
        taps went with the trunk.
-     - bond list of the final layout
+     - bond list of R10 (doc/bond_list.rst, ``make handoff``)
    * - R23
      - low
      - The plan gave no sizes for the 1024x64, 512x64 and 256x48 macros, so
        the east column could not be checked.
      - A table of macro sizes and halos, and the east column's sum.
-     - review of the fixed plan
+     - second reading of the fixed plan; target check macros on R10
 
 Open weakness
 =============

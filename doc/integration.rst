@@ -15,31 +15,33 @@ the quantizer's loop in the bus plan.
 Figures of the current layout
 =============================
 
-Every figure in this table comes from the layouts that runs S6 and S7 (chip,
-the same layout) and S5 (partition) judged. The bond list and the bus plan are generated from
-the layout by ``make handoff``, so their figures follow it by themselves.
+Every figure in this table comes from the layouts of release 1.2 (chip R10,
+partition R8), which runs S18 and S22 (chip) and S17 and S21 (partition)
+judged. The bond list and the bus plan are generated from the layout by
+``make handoff``, so their figures follow it by themselves.
 
 .. table:: Layout figures
 
    ===================================  ===================================  ======
    figure                               value                                run
    ===================================  ===================================  ======
-   die                                  3,050 x 3,050 um                     S6
-   core                                 2,374.56 x 2,370.06 um at            S6
+   die                                  3,090 x 2,995 um                     S22
+   core                                 2,414.40 x 2,317.14 um at            S22
                                         (337.92, 340.20) um
-   pad site pitch                       150.625 um                           S6
-   notch (south-east corner of the      425.28 x 423.36 um, from x =         S6
-   core, kept free)                     2,287.20 to 2,712.48 um and y =
-                                        340.20 to 763.56 um
-   partition outline                    625.44 x 952.56 um                   S5
-   setup slack, slow corner             +1.218 ns (chip), +1.281 ns          S6, S5
+   pad site pitch                       153.125 um north and south,          S22
+                                        147.188 um west and east
+   notch (south-east corner of the      434.88 x 434.70 um, from x =         S22
+   core, kept free)                     2,317.44 to 2,752.32 um and y =
+                                        340.20 to 774.90 um
+   partition outline                    665.28 x 895.86 um                   S21
+   setup slack, slow corner             +0.104 ns (chip), +1.378 ns          S22, S21
                                         (partition)
-   hold slack, fast corner              +0.072 ns (chip), +0.128 ns          S6, S5
+   hold slack, fast corner              +0.042 ns (chip), +0.133 ns          S22, S21
                                         (partition)
-   power, workload                      26.3 mW, of which 3.5 mW in the      S6
+   power, workload                      25.0 mW, of which 3.5 mW in the      S22, S21
                                         pads and 4.3 mW in the partition
-   static IR drop                       0.557% (chip), 0.049% (partition)    S6, S5
-   scan chains                          1,710, 1,710, 1,710 and 1,709        R7
+   static IR drop                       0.340% (chip), 0.035% (partition)    S22, S21
+   scan chains                          1,710, 1,710, 1,710 and 1,709        R10
                                         flip-flops
    ===================================  ===================================  ======
 
@@ -96,7 +98,7 @@ Clocks
    clock         nominal        limits
    ============  =============  ========================================================
    ``clk``       85 MHz         at least 80.3 MHz for the throughput and at most
-                 (11.764 ns)    95.9 MHz for timing at the slow corner (S6)
+                 (11.764 ns)    85.7 MHz for timing at the slow corner (S22)
    ``tdm_bclk``  12.288 MHz     256 bit clocks a frame, asynchronous to ``clk``, at
                                 most 13.0 MHz with ``clk`` at 85 MHz
    ``spi_sclk``  up to 10 MHz   mode 0, runs only during a transfer
@@ -113,7 +115,7 @@ quantizer further behind with each block, until the transform is still busy
 when the next block is ready. That sets ``ERR.OVERRUN`` and drops the block.
 For the same reason ``tdm_bclk`` may rise to at most
 85 MHz x 65,536 / 428,032 = 13.0 MHz. The upper limit on ``clk`` is
-the period less the worst setup slack (11.764 - 1.218 ns). The constraints
+the period less the worst setup slack (11.764 - 0.104 ns). The constraints
 allow 0.35 ns of setup and 0.05 ns of hold uncertainty on every clock for jitter
 and skew.
 
@@ -155,15 +157,15 @@ the same worst channel-block as the RTL. Every run so far agrees.
 
 .. table:: Loop figures of the workload
 
-   =========================================  ==========  ==============  ===============
-   design simulated                           run         turnaround      worst channel-
-                                                          (cycles)        block (cycles)
-   =========================================  ==========  ==============  ===============
-   RTL                                        S7 bench    8               13,376
-   chip's routed netlist, partition's RTL     S7 gatesim  8               13,376
-   partition's routed netlist, chip's RTL     S5 gatesim  8               13,376
-   both routed netlists (layouts of S7, S5)   turnaround  8               13,376
-   =========================================  ==========  ==============  ===============
+   ==========================================  ===========  ==============  ===============
+   design simulated                            run          turnaround      worst channel-
+                                                            (cycles)        block (cycles)
+   ==========================================  ===========  ==============  ===============
+   RTL                                         S22 bench    8               13,376
+   chip's routed netlist, partition's RTL      S22 gatesim  8               13,376
+   partition's routed netlist, chip's RTL      S21 gatesim  8               13,376
+   both routed netlists (layouts of S22, S21)  turnaround   8               13,376
+   ==========================================  ===========  ==============  ===============
 
 The plan allows at most 8 cycles of turnaround and 14,166 cycles a
 channel-block.
@@ -177,7 +179,7 @@ registers change only in the ``clk`` cycle after ``out_clk`` rises, so
 least 23.5 ns before each rising edge of ``out_clk`` and are held to that
 edge. The receiver samples on the rising edge. This budget was timed from the
 ``out_clk`` pin to the data pins with 10 pF on every output, and passes at all
-three corners (S6). Both ``out_clk`` and the data leave through the same pad
+three corners (S22). Both ``out_clk`` and the data leave through the same pad
 type into the same load, so a difference in board trace delay between them
 adds to or takes from this margin.
 
@@ -201,7 +203,7 @@ none ends on the first stage of a synchronizer.
    item                            value
    ==============================  ===============================================
    chains                          4, of 1,710, 1,710, 1,710 and 1,709 flip-flops
-                                   (6,839 in all, R7)
+                                   (6,839 in all, R10)
    shift clock                     ``clk`` at 20 MHz (50 ns)
    tester budget on scan pins      20% of the shift period at each pin
    one full load or unload         1,710 shifts, 85.5 us
@@ -225,18 +227,19 @@ IR drop
 
 Static drop is budgeted at 3% of each supply rail in all, shared as 2% at the
 chip level and 1% inside the partition, since the two drops add for the
-partition's cells. Sign-off found 0.557% (6.68 mV) on VDD at the chip level at
-the workload's 26.3 mW (S6) and 0.049% (0.59 mV) inside the partition (S5). A
+partition's cells. Sign-off found 0.340% (4.08 mV) on VDD at the chip level at
+the workload's 25.0 mW (S22) and 0.035% (0.42 mV) inside the partition (S21). A
 later die that adds blocks on the same supply pads has to keep its own drop
 at the chip level within the 2% share.
 
 Known misses and weaknesses
 ===========================
 
-The partition is signed off (S5, and S12 from a clean checkout). The chip is
-not: its whole runs S7 and S13 end SIGNOFF OPEN, with the three items below
-open, each a row in signoff/pending. ``make handoff`` therefore builds the
-views and reports the chip's verdict as not passed.
+The partition is signed off (S17 from a clean checkout, S21 at release). The
+chip is not: its whole run S18 ends SIGNOFF OPEN and its release run S22
+SIGNOFF FAIL, on the three items below, each a row in signoff/pending.
+``make handoff`` therefore builds the views and reports the chip's verdict as
+not passed.
 
 .. table:: Open items
 
@@ -257,17 +260,16 @@ views and reports the chip's verdict as not passed.
    routing check on the bond pads       The check counts the bond pads' TopMetal2 pins as signal
                                         wiring above Metal5. No signal wire lies above Metal5.
                                         This is a fault of the check.
-   utilization                          The cells take 46.9% of the core left by the notch,
-                                        macros and halos, under the starting 52%, because the north
-                                        row of three strips sets the die. The target check lists it
-                                        as a miss.
-   clock skew                           The tree of ``clk`` spreads 0.432 ns over its registers
-                                        at the slow corner (runs/clocks.txt, layout R7), against
-                                        0.141 ns on the 3,110 um die. The branch that serves the
-                                        channel under the north strips runs late
+   clock skew                           The tree of ``clk`` spreads 0.399 ns over its registers
+                                        at the slow corner (``make clocks``, layout R10), against
+                                        the 0.20 ns aimed for. The east region, with 72% of the
+                                        registers, spreads 0.338 ns and arrives early
                                         (runs/clocks.rst). Timing passes with it at every corner.
-   bench run time                       The six bench runs take 41 s of processor time in
-                                        sign-off's bench check (S11), over its 40 s aim.
+   setup margin                         +0.104 ns at the slow corner (S22), on the recovery of
+                                        the window's registers from the encoder reset. ``clk``
+                                        above 85.7 MHz is not timed.
+   bench run time                       The six bench runs take 48 s of processor time in
+                                        sign-off's bench check (S22), over its 40 s aim.
    short blocks                         A short block's aliasing does not cancel against the long
                                         blocks beside it, so a decoder cannot rebuild the samples
                                         around a switch exactly. The chip encodes as specified.
@@ -279,28 +281,29 @@ Hand-off views
 ``make handoff`` writes the folder build/handoff from the sign-off runs'
 layouts and outputs, then checks every view against the run that it comes
 from and writes ``manifest.txt`` beside them with each file's sha256. The run
-names are set in integ.mk (``INTEG_RUN_aenc``, ``INTEG_RUN_quant``) and must
-be updated with each new sign-off.
+names default in integ.mk (``INTEG_RUN_aenc``, ``INTEG_RUN_quant``) to those
+of ``make signoff`` and are given on make's command line for other runs; the
+current views come from S22 and S21.
 
 .. table:: Views
 
    ==================================  ===========================================  ==========  =====================================
    file                                use                                          run         checked against the run
    ==================================  ===========================================  ==========  =====================================
-   ``gds/aenc_chip.gds``               the chip for the mask shop, with seal ring   S7          hash of the judged GDS, top cell,
+   ``gds/aenc_chip.gds``               the chip for the mask shop, with seal ring   S22         hash of the judged GDS, top cell,
                                        and fill                                                 extent, seal ring, fill on every
                                                                                                 layer with a density rule
-   ``gds/aenc_quant.gds``              the partition's layout, for a later die      S5          hash, top cell, extent, its own fill
-   ``lef/aenc_chip.lef``               the chip as a block of a later die           S7 (DEF)    size and pins of the judged DEF
-   ``lef/aenc_quant.lef``              the partition's abstract                     S7, S5      hash of the LEF that S7 read, size
-                                                                                                and pins of S5's layout
-   ``lib/aenc_quant_CORNER.lib``       the partition's timing at each corner        S7          hash, voltage and temperature of
+   ``gds/aenc_quant.gds``              the partition's layout, for a later die      S21         hash, top cell, extent, its own fill
+   ``lef/aenc_chip.lef``               the chip as a block of a later die           S22 (DEF)   size and pins of the judged DEF
+   ``lef/aenc_quant.lef``              the partition's abstract                     S22, S21    hash of the LEF that S22 read, size
+                                                                                                and pins of S21's layout
+   ``lib/aenc_quant_CORNER.lib``       the partition's timing at each corner        S22         hash, voltage and temperature of
                                                                                                 the corner, pins of the LEF
-   ``verilog/aenc_chip.v``,            final netlists without and with supply       S7, S5      ports against the layout's pins,
+   ``verilog/aenc_chip.v``,            final netlists without and with supply       S22, S21    ports against the layout's pins,
    ``verilog/aenc_quant.v``            ports (``_pg.v``)                                        every instance in the judged DEF
-   ``spef/TOP_CORNER.spef``            parasitics of each level at each corner      S7, S5      design name, total wire capacitance
+   ``spef/TOP_CORNER.spef``            parasitics of each level at each corner      S22, S21    design name, total wire capacitance
                                                                                                 of the run's extraction
-   ``sdc/TOP_MODE.sdc``                constraints of each level in the             S7, S5      hash of the SDC that the run read
+   ``sdc/TOP_MODE.sdc``                constraints of each level in the             S22, S21    hash of the SDC that the run read
                                        ``func`` and ``shift`` modes
    ``doc/bond_list.rst``,              bond list and pad order, for the package     generated   equal to the committed copy
    ``doc/bond_list.csv``

@@ -56,11 +56,11 @@ Verdicts
    =====  =====================================  ======================================
    level  whole run (``make signoff``, clean)    ``signoff run --release``
    =====  =====================================  ======================================
-   quant  S17: SIGNOFF PASS, 28 passed           S19: SIGNOFF PASS, 29 passed
-                                                 (S16 on the earlier build: PASS)
-   aenc   S18: SIGNOFF OPEN, 27 passed, open:    S20: SIGNOFF FAIL, 24 passed; failed:
-          mutants, rtl, routing                  mutants, rtl, routing, drc, lvs,
-                                                 levels, record
+   quant  S17: SIGNOFF PASS, 28 passed           S21: SIGNOFF PASS, 29 passed
+                                                 (S16, S19: PASS)
+   aenc   S18: SIGNOFF OPEN, 27 passed, open:    S22: SIGNOFF FAIL, 28 passed; failed:
+          mutants, rtl, routing                  mutants, rtl, routing
+                                                 (S20: not valid, below)
    =====  =====================================  ======================================
 
 ``make signoff`` ran from a clean clone of commit 2d87864 with an empty HOME
@@ -76,20 +76,107 @@ folder: levels fails ("no run of its own has judged this GDS"), lvs errs on
 the partition as an unsigned macro, drc then reads the partition's Metal1
 pins as off grid, and the record's power leaves out the partition's 4.28 mW
 (20.7 against 25.0 mW). The four other failures are the three rows that
-stand. The chip's --release run is to be repeated after the partition's
---release run in its default folder; it was not repeated in this release.
+stand.
+
+S21 and S22 repeat both --release runs in the default folders, in that
+order, with signoff 1.6d on the layouts that commit 2d87864 builds (the same
+GDS hashes as S17 and S18's clean build: chip 94153b81..., partition
+d28263d8...). S22 is the chip's release verdict.
+
+.. table:: S22 against S18 (chip)
+
+   ====================  ======================================  ===========
+   figure                S22                                     S18
+   ====================  ======================================  ===========
+   checks passed         28 (levels, goals, drc, lvs, record      27
+                         among them)
+   failed                mutants, rtl, routing, each a            open: the
+                         pending row                              same three
+   setup, slow           +0.104 ns (recovery, func)               +0.104 ns
+   hold, fast            +0.042 ns (shift)                        +0.042 ns
+   power, workload       25.0 mW: 3.5 mW pads, 4.3 mW partition   25.0 mW
+   IR drop               0.340% VDD, 0.228% VSS (bar 2%)          the same
+   DRC                   0 with density; 817 markers where bond   0
+                         pads meet their I/O cells, inside the
+                         kit's cells, not counted
+   bench                 48 s of processor time (aim 40 s)        -
+   mutants               24 of 30 (80%, bar 85%)                  24 of 30
+   ====================  ======================================  ===========
+
+The two ``tool:`` rows were tried again with signoff 1.6d in S22 and fail as
+before: rtl reports the same 57 u_mask registers, routing the same 32 bond
+pad pins on TopMetal2.
 
 CI (.ci/run, ``make test``) passed from a clean clone of commit 1581819 with
 an empty HOME: 11 of 11 steps in 1,741 s. Commit 2d87864 changes only the
 GDS fill, which CI does not run.
+
+Excerpts
+========
+
+S22, ``signoff run signoff/aenc.toml --release -j 6`` (signoff 1.6d), the
+check lines and the verdict:
+
+::
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 4 s
+   PASS  structure    6 of 6 items passed, 16 s
+   PASS  placement    3 of 3 items passed, 90 s
+   PASS  antenna      1 of 1 items passed, 106 s
+   PASS  grid         11 of 11 items passed, 106 s
+   PASS  crossings    12 of 12 items passed, 111 s
+   PASS  bench        11 of 11 items passed, 119 s
+   PASS  equiv        6 of 6 items passed, 120 s
+   PASS  coverage     3 of 3 items passed, 277 s
+   PASS  parasitics   3 of 3 items passed, 454 s
+   PASS  corners      12 of 12 items passed, 1138 s
+   PASS  electrical   19 of 19 items passed, 1260 s
+   PASS  slack        48 of 48 items passed, 1288 s
+   PASS  clocks       16 of 16 items passed, 1478 s
+   PASS  constrained  19 of 19 items passed, 1478 s
+   PASS  sdc          24 of 24 items passed, 1478 s
+   PASS  exceptions   3 of 3 items passed, 1479 s
+   PASS  gatesim      12 of 12 items passed, 1540 s
+   PASS  power        5 of 5 items passed, 1593 s
+   FAIL  routing      5 of 6 items passed, 1647 s
+           fail top_layer: 32 nets above Metal5: clk on TopMetal2 at 105.000 1277.000 um, err on TopMet ...
+   PASS  ir           2 of 2 items passed, 1650 s
+   PASS  lvs          29 of 29 items passed, 1868 s
+   PASS  macros       23 of 23 items passed, 1872 s
+   FAIL  rtl          5 of 6 items passed, 1915 s
+           fail registers: 57 of 4184 registers' next states differ from the RTL: u_core.u_mask.s1_mask ...
+   FAIL  mutants      1 of 2 items passed, 2219 s
+           fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent); see /var/cache/a ...
+   PASS  drc          3 of 3 items passed, 2998 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL aenc (not signed off): 28 passed; failed: mutants, rtl, routing; not applicable: frozen, rebuilt, faults
+
+S21, ``signoff run signoff/quant.toml --release -j 6``, the verdict:
+
+::
+
+   SIGNOFF PASS quant: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+
+After S22, ``make handoff INTEG_RUN_aenc=S22 INTEG_RUN_quant=S21`` wrote 27
+views, each passing its check against its run; its one failure is the chip's
+verdict (runs/handoff.txt). The loop turnaround on both routed netlists is 8
+cycles and the worst channel-block 13,376 cycles. ``make flat_timing`` on the
+same layouts: setup +0.126 ns, hold +0.112 ns flat; ``make LEVEL=aenc clocks``:
+spread of clk 0.399 ns slow, 0.204 ns fast.
 
 Open
 ====
 
 * ``aenc:mutants:all`` (24 of 30 against 26), ``aenc:rtl:registers``
   (``tool:``) and ``aenc:routing:top_layer`` (``tool:``), as in release 1.1;
-  all three retried in S18 and S20 with the same outcome.
-* The chip's --release run S20, as above.
+  all three retried in S18 and S22 with the same outcome.
 * Skew of clk 0.399 ns against 0.20 ns: the east region, 72% of the
   registers, spreads 0.338 ns and arrives 0.15 to 0.21 ns before the others
   (runs/clocks.rst).

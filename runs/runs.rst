@@ -93,6 +93,10 @@ run's record is the section named in the last column.
    S20     aenc   --release run of R10: FAIL; run      +0.104     0       +0.042 (fast)    -         -    -         release-1.2.rst
                   without the partition's run in its
                   default folder (see record)
+   S21     quant  --release run of R8 in its default   +1.378     0       +0.133 (fast)    -         0    -         release-1.2.rst
+                  folder: PASS
+   S22     aenc   --release run of R10 after S21:      +0.104     0       +0.042 (fast)    -         0    -         release-1.2.rst
+                  FAIL on the three rows only
    ======  =====  ===================================  =========  ======  ===============  ========  ===  ========  ====================
 
 Utilization is of the rows open to cells (P and R runs) or of the core (S
