@@ -108,8 +108,8 @@ before: rtl reports the same 57 u_mask registers, routing the same 32 bond
 pad pins on TopMetal2.
 
 CI (.ci/run, ``make test``) passed from a clean clone of commit 1581819 with
-an empty HOME: 11 of 11 steps in 1,741 s. Commit 2d87864 changes only the
-GDS fill, which CI does not run.
+an empty HOME: 11 of 11 steps in 1,741 s, and again from a clean clone of
+commit 36aeb51, which holds these records: 11 of 11 steps in 1,602 s.
 
 Excerpts
 ========
