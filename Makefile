@@ -13,7 +13,7 @@ include $(ROOT)/flow/$(LEVEL)/config.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all blocks block_finals synth floorplan place cts grt route eco final clocks checks equivalence abstract route_trial image ci clean FORCE
+.PHONY: all blocks block_finals synth floorplan place cts grt route eco final clocks checks equivalence abstract route_trial image records ci clean FORCE
 .DEFAULT_GOAL := all
 all: place
 
@@ -473,6 +473,25 @@ $(STAMPS)/%_image.sha: $(BUILD_DIR)/%.odb FORCE
 $(BUILD_DIR)/%.png: $(STAMPS)/%_image.sha
 	$(call logged,image_$*,QT_QPA_PLATFORM=offscreen STAGE_DEF=$(BUILD_DIR)/$*.def IMAGE=$@ \
 	  IMAGE_LEFS="$(SYNTH_LEFS)" openroad -exit -no_splash $(ROOT)/flow/common/image.tcl)
+
+# Pictures and worst paths kept in runs/, each refused unless its DEF or
+# report is the one that runs/run_keys.csv gives for the run named
+RECORD_LAYOUT_aenc ?= R10
+RECORD_LAYOUT_quant ?= R8
+RECORD_SIGNOFF_aenc ?= S22
+RECORD_SIGNOFF_quant ?= S21
+RECORD_SIGNOFF_DIR ?= $(ROOT)/build/signoff/$(LEVEL)
+RECORDS = $(ROOT)/scripts/run_records.py --keys $(ROOT)/runs/run_keys.csv --level $(LEVEL)
+
+records: $(BUILD_DIR)/place.rpt
+	$(RECORDS) --run $(RECORD_LAYOUT_$(LEVEL)) --out $(ROOT)/runs/place_$(LEVEL).png picture \
+	  --build $(BUILD_DIR) --stage place --lefs "$(SYNTH_LEFS)" --image-script $(ROOT)/flow/common/image.tcl
+	$(RECORDS) --run $(RECORD_LAYOUT_$(LEVEL)) --out $(ROOT)/runs/final_$(LEVEL).png picture \
+	  --build $(BUILD_DIR) --stage final --lefs "$(SYNTH_LEFS)" --image-script $(ROOT)/flow/common/image.tcl
+	$(RECORDS) --run $(RECORD_LAYOUT_$(LEVEL)) --out $(ROOT)/runs/place_$(LEVEL)_paths.txt stage-paths \
+	  --build $(BUILD_DIR)
+	$(RECORDS) --run $(RECORD_SIGNOFF_$(LEVEL)) --out $(ROOT)/runs/final_$(LEVEL)_paths.txt signoff-paths \
+	  --signoff $(RECORD_SIGNOFF_DIR)
 
 # The partition through placement, with its checks and equivalence
 

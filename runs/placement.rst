@@ -86,5 +86,7 @@ Not checked in these runs: hold repair (it follows the clock tree), detailed
 routing, and the top in shift mode. The top's flow checks and equivalence
 failed on its 4,186 unstitched scan inputs; the partition's passed.
 
-Pictures: floorplan_aenc.png (the drawing to scale), place_quant.png and
-place_aenc.png. Paths: place_quant_paths.txt and place_aenc_paths.txt.
+Pictures: floorplan_aenc.png (the drawing to scale). The pictures and paths
+of these runs were kept as place_quant.png, place_aenc.png,
+place_quant_paths.txt and place_aenc_paths.txt at commit 09b35e9; those files
+now hold the placed layouts of R8 and R10.

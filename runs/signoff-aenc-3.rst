@@ -112,4 +112,5 @@ on the 3,110 um layout; runs/clocks.rst gives the cause. Every port register
 lies within the check's limit of the mean arrival, and setup and hold pass at
 every corner in both modes.
 
-Worst paths are in final_aenc_paths.txt, the picture in final_aenc.png.
+The worst paths and picture of this layout are final_aenc_paths.txt and
+final_aenc.png at commit b96ab2d. Those files now hold S22 and R10.

@@ -1,0 +1,11 @@
+run,level,commit,item,value
+R8,quant,2d87864,place.def,579bbafc4ed288fdc05a22034a8c5624abafb5dc39b1fb875021ef35f15d120e
+R8,quant,2d87864,final.def,96f05f7b8b1af84eb7b4b01d816cc4b94a74825277617a0775c4af39296b2438
+R8,quant,2d87864,final.gds,d28263d8bdb6b0bbea22559a9fd4b9a0f1c485ec68cad48a4a9f99bb677f3a70
+R10,aenc,2d87864,place.def,f04bbbb6dd4ec57bc339a34b2293d09b04d5770a3e9f33c744bda32a3e948e81
+R10,aenc,2d87864,final.def,5afb30a8624d29e964f68236d50b1e6beb134b971daca7aeb7087aad09868881
+R10,aenc,2d87864,final.gds,94153b81ba1b6a6b307406ca4a2a86e6d7d28e91be2698f6d30c81ab90b1673e
+S21,quant,2d87864,layout,R8
+S21,quant,2d87864,report.json,b00d21f31ddcbd813cc250f199c75fe78b64ba3822d95071386eb6347e1be303
+S22,aenc,2d87864,layout,R10
+S22,aenc,2d87864,report.json,2978ab49a48a835014e506278a7afa34f68acb914adaae518022c4c2da74815f
