@@ -158,9 +158,9 @@ that shows it.
        that every first rate loop fits
    * - R17
      - medium
-     - Floorplan at 52%. The partition starts at 53% of its
+     - Floorplan at 52%. The partition starts at 52.9% of its
        first synthesis, above the 52% of the requirements: 217,012 um2 of
-       cells in 409,457 um2.
+       cells in 409,986 um2 (52.9%).
      - Kept, with the reason in the plan: at 52% it is 907.7 um tall, which
        does not fit between the bands of S4 and S1, and a wider partition
        narrows the corridors. 53% is within the one point that the chip's

@@ -27,7 +27,7 @@ R7. The target is missed.
 Two things set the figure. The east region, with 72% of the registers, spreads
 by 0.338 ns on its own: its earliest registers (the transform's band-energy
 sums) stand in the bay beside the notch, its latest at the top of the east
-corridor. And its mean is 0.15 to 0.21 ns earlier than every other region's,
+corridor. And its mean is 0.12 to 0.21 ns earlier than every other region's,
 which the tree reaches from the pad through the corridors past the macros.
 The latest registers are S5's capture registers in the west channel.
 

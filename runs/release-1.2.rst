@@ -45,8 +45,8 @@ What changed
 Cost of the shrink: setup at the chip falls from +1.218 to +0.104 ns. The
 worst setup path in S18 is the recovery of u_core.u_window.odd_sample_q[0]
 from the encoder reset, and the worst data path the SPI request
-u_spi.req_addr_q[11] to rd_hold_q[20], which crosses the die at 1.3 to 2.0 ns
-of slew. Hold falls from +0.072 to +0.042 ns (shift mode, fast corner).
+u_spi.req_addr_q[11] to rd_hold_q[20], which crosses the die with slews of up
+to 2.2 ns. Hold falls from +0.072 to +0.042 ns (shift mode, fast corner).
 
 Verdicts
 ========
@@ -178,6 +178,6 @@ Open
   (``tool:``) and ``aenc:routing:top_layer`` (``tool:``), as in release 1.1;
   all three retried in S18 and S22 with the same outcome.
 * Skew of clk 0.399 ns against 0.20 ns: the east region, 72% of the
-  registers, spreads 0.338 ns and arrives 0.15 to 0.21 ns before the others
+  registers, spreads 0.338 ns and arrives 0.12 to 0.21 ns before the others
   (runs/clocks.rst).
 * Setup margin at the chip is +0.104 ns, down from +1.218 ns.
