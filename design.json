@@ -63,7 +63,8 @@
       "tb/aenc_tb_tdm.sv",
       "tb/aenc_tb_spi.sv",
       "tb/aenc_tb_outport.sv",
-      "tb/aenc_tb.sv"
+      "tb/aenc_tb.sv",
+      "tb/aenc_tb_rules.sv"
     ],
     "inc": [],
     "data": [
