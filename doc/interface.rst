@@ -221,6 +221,39 @@ cycle, with ``out_valid`` high throughout. ``out_sync`` marks the first nibble
 of channel 0 and ``out_last`` the last nibble of each chunk. Outside a burst
 all outputs but ``out_clk`` are low.
 
+Latency
+=======
+
+A block's burst starts when the packer has all 32 of its chunks, so the
+latency follows the pipeline of the plan (Units and pipeline, Cycle budget).
+It is measured from the rising ``tdm_bclk`` edge that samples the last sample
+bit of slot 7 (bit 247) in the block's 256th frame, to the rising ``out_clk``
+edge at which ``out_sync`` is first high for that block. The transform and
+masking of channel 0 come first. The quantizer then takes the 32
+channel-blocks one after another whenever a channel-block needs more cycles
+than the transform, and the packer finishes the last chunk after it.
+
+.. table:: Latency from a block's last sample to its burst
+
+   =====  ==========================  ================  ==========================
+   LANES  passes of each               ``clk`` cycles    time at 85 MHz
+          channel-block
+   =====  ==========================  ================  ==========================
+   2      96 (the most)               about 433,800     about 5.10 ms
+   4      96                          about 237,200     about 2.79 ms
+   2      6 (the fewest)              about 161,900     about 1.90 ms
+   =====  ==========================  ================  ==========================
+
+The figures add the plan's stage cycles: about 5,000 for the transform and 400
+for masking of channel 0, ``passes x (256 / LANES + 8) + 320`` for each job of
+the quantizer, and about 350 for the packer. With the fewest passes the
+transform sets the pace, at about 5,000 cycles a channel-block. The slot
+handshake into ``clk`` and the phase of ``out_clk`` add a few ``clk`` cycles of
+spread. Because the transform, masking and packer figures are approximate and
+the passes depend on the audio, the testbench does not check the latency to
+the cycle. Even the worst case stays below one block period (453,333
+cycles).
+
 Where requests meet
 ===================
 

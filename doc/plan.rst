@@ -240,6 +240,11 @@ at bit ``p``, ``L(V) = 2p + (bit p-1 of V)`` (``bit -1`` is 0), and
 ``L(0) = 0``. ``L`` is twice the base-2 logarithm, so one unit is 1.5 dB of
 power.
 
+Each channel-block writes every band's energy exactly once (``energy_we``
+with ``energy_band`` 0 to 48), in any order, and then pulses
+``energy_commit``. No band is written twice before the commit, and a commit
+comes only when all 49 are written. An encoder reset starts the count again.
+
 Bands
 -----
 
@@ -411,6 +416,11 @@ SRAM. Register stations on the way take nothing from this scheme, because the
 transform sends only what it holds credits for. A slot is free again when the
 emit pass of its channel-block has read it.
 
+At the partition's ports the scheme reads as two counts, both taken from the
+encoder reset. The credits sent on ``spec_credit``, less the words written into
+the spectrum store, never exceed eight, the places of the landing buffer. The
+words received on ``spec_valid`` never exceed the credits sent.
+
 Emit pass
 ---------
 
@@ -485,6 +495,51 @@ for four ``clk`` cycles around each rising edge of ``out_clk``. Timing analysis
 cannot see that enable, so a setup multicycle of 3 from ``clk`` to ``out_clk``
 states the real launch edge, with its hold companion, and the testbench
 asserts that ``out_*`` change only in that cycle.
+
+Memory access
+=============
+
+Each of the twelve memories has one writer, and the stage that owns it writes
+each word a known number of times. The table gives the rule for every
+instance. A count starts again at every encoder reset, which the band store's
+sweep marks at its own pins, since only the sweep writes words 13 to 15 of a
+channel.
+
+.. table:: Memory writes
+
+   ==============  ==============  ==============  ===========================  ===================================
+   memory          instance        writer          written while                per address
+   ==============  ==============  ==============  ===========================  ===================================
+   window slot 0   ``u_win0``      window writer   slot 0 is filled             each sample once a fill, in frame
+                   (ch. 0-15),                     (block ``n``,                order; a dropped frame's samples
+                   ``u_win1``                      ``n mod 3 = 0``)             again at the same place; spare
+                   (ch. 16-31)                                                  bits zero
+   window slot 1   ``u_win2``,     window writer   slot 1 is filled             as slot 0
+                   ``u_win3``
+   window slot 2   ``u_win4``,     window writer   slot 2 is filled             as slot 0
+                   ``u_win5``
+   tables          ``u_tables``    SPI target      the engine is stopped        once for each low-half ``TABLE``
+                                                                                word, so at most once in 32
+                                                                                ``spi_sclk`` periods
+   transform       ``u_xstore``    transform       a channel-block is           words 128 to 255 (the finished
+   store                                           transformed                  spectrum) once a channel-block, and
+                                                                                taken by the partition before they
+                                                                                are written again
+   band store      ``u_band``      masking         the sweep after a reset,     words ``16c`` to ``16c + 12`` once
+                                                   then each channel-block      a channel-block of channel ``c``,
+                                                                                read before they are written again;
+                                                                                words 13 to 15 and bits 15:14 of
+                                                                                each band field only zero
+   spectrum        ``u_spec0``,    partition       turnaround and idle          once a channel-block, and read by
+   store           ``u_spec1``     (landing        cycles                       the passes or the emit pass before
+                                   buffer)                                      the slot is written again
+   output buffer   ``u_obuf``      packer          its half is not streaming    once a block, and read by the
+                                                                                output port before it is written
+                                                                                again
+   ==============  ==============  ==============  ===========================  ===================================
+
+The sweep writes zeros over the band store whatever it held, so a band store
+word written with zero is exempt from the read-before-write rule.
 
 Clocks, resets and test
 =======================
