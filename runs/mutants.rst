@@ -124,6 +124,26 @@ framing, and the tdm run does the same after ``CTRL.TDM_RST`` (tb/README.rst).
 The chip locks to each sync, raises no error and encodes the following block
 exactly. None of the survivors is caught by these phases.
 
+Rules at the memories and unit ports
+====================================
+
+The bench now holds the plan's write rule at every SRAM and two rules of unit
+ports, the spectrum credits at the partition and the band energies at masking
+(tb/README.rst). The port rules fail at once on RTL copies with mutant 12 or
+13 put in by hand, at the first credits and the first band energy after
+reset. Sign-off's mutated bench, however, is built from a flattened netlist
+that keeps only the pins, the twelve SRAM macros and the kit cells, so the
+port rules are not bound there and the run says so.
+
+Mutant 13 was run against the unmutated netlist with a probe on every SRAM
+(write data, and the cycle of every write and read). In all six runs the
+accesses are the same, so no memory rule can see it. Mutant 12 changes only
+the cycles in which spectrum words land (in the steady run some words land
+five or seven cycles after the one before, against four without it) and so
+when bursts start, and every memory rule holds.
+Both therefore still survive in sign-off's count. The memory rules were seen
+to fail on mutant 91, which the chunk compare already catches.
+
 What stays open
 ===============
 
