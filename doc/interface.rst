@@ -189,7 +189,10 @@ block's burst, and ``IRQ_STATUS.FRAME`` when that block was block 5 of a frame.
 The event reaches the status register a few ``clk`` cycles after the nibble
 leaves. An encoder reset that takes effect in that interval (``CTRL.ENC_RST``
 set within about six ``clk`` cycles of the last nibble) cancels it, so the
-burst arrives complete with ``out_last`` and neither bit is set.
+burst arrives complete with ``out_last`` and neither bit is set. This holds
+for a reset of any length, down to the single ``clk`` cycle that test mode can
+give (plan, Test mode), and once such a reset is over the block no longer
+counts towards ``STATUS.BUSY``.
 ``irq`` is high while ``IRQ_STATUS & IRQ_EN[1:0]`` is not zero, or while
 ``IRQ_EN.ERR`` and ``err`` are both set.
 

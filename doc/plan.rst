@@ -590,6 +590,14 @@ has four scan inputs and outputs of its own. No chain ends on a synchronizer's
 first stage. ``scan_en`` is the clock gates' test enable. Clock gates are
 ``sg13g2_slgcp_1`` behind ``aenc_clk_gate``.
 
+Since every reset follows ``rst_n`` in test mode, the soft reset bits act only
+while ``test_mode`` is low. With ``CTRL.ENC_RST`` set, ``test_mode`` low for
+one ``clk`` cycle is therefore an encoder reset of one cycle. The SPI shifter
+also runs on ``clk`` in test mode, and its reset is ``rst_n`` alone. If
+``test_mode`` rises while ``spi_csn`` is high, the shifter takes ``spi_mosi``
+on every following ``clk`` edge as one transfer and writes word after word to
+successive addresses until ``test_mode`` falls.
+
 Errors and interrupt
 ====================
 
