@@ -124,9 +124,131 @@ framing, and the tdm run does the same after ``CTRL.TDM_RST`` (tb/README.rst).
 The chip locks to each sync, raises no error and encodes the following block
 exactly. None of the survivors is caught by these phases.
 
+Mutant 15, burst_done after a short encoder reset
+==================================================
+
+The output port reports each burst to ``aenc_ctrl`` with ``burst_done`` at the
+update after the burst's last nibble (``ending_q`` set). If the encoder reset
+has reached the port since that nibble's update, ``stop`` holds the report
+back. The mutant reports the burst anyway. So it differs at that interface
+whenever an encoder reset takes effect in the four ``clk`` cycles between the
+two updates, and ``CTRL.ENC_RST`` landing there is enough. In use, however,
+``aenc_ctrl`` sits on the same reset and is still held when the pulse
+arrives, so no register or pin changes, and the pulse itself is not visible
+in the flattened netlist that the mutated bench simulates.
+
+A pulse taken by ``aenc_ctrl`` needs an encoder reset that starts after the
+last nibble's update and ends before the next one, which ``CTRL.ENC_RST``
+cannot give. Test mode can. Every reset then follows ``rst_n``, so a set
+``CTRL.ENC_RST`` holds nothing until ``test_mode`` falls, and ``test_mode`` low
+for one ``clk`` cycle is a one-cycle encoder reset. The SPI shifter runs on
+``clk`` in test mode, so the host can write ``CTRL`` there. With that reset on
+the update after the last nibble of a block's burst, the mutant raises
+``IRQ_STATUS.BLOCK`` and ``irq`` for a cancelled burst and wraps the count of
+blocks in flight from 0 to 7, which leaves ``STATUS.BUSY`` set until the next
+reset. The
+interface document now says that a reset of any length cancels the event and
+frees ``BUSY`` (doc/interface.rst, IRQ, and doc/plan.rst, Test mode), and the
+steady run ends with exactly this reset (tb/README.rst).
+
+.. table:: Steady run with the one-cycle encoder reset
+
+   ========================  =======  ================  ==============  =======
+   design                    ``irq``  ``IRQ_STATUS``    ``STATUS``      verdict
+   ========================  =======  ================  ==============  =======
+   unmutated, LANES 2 and 4  low      0x00000000        BUSY clear      pass
+   mutant 15                 high     0x00000002        0x0000000d      fail
+   ========================  =======  ================  ==============  =======
+
+The mutant row comes from the mutated bench of a sign-off run, rebuilt from
+its own command line with this bench and run with ``+signoff_mutant=15``; the
+unmutated rows from the bench built as ``tb/run_bench.sh`` builds it, where all
+six runs pass at LANES 2. ``signoff run signoff/aenc.toml --only mutants`` then
+gave 25 of 30 (724 s) against 24 of 30 (688 s) before, with mutant 15 caught by
+the steady run and every other verdict unchanged, the control draw still at 18
+of 20.
+
+Mutant 5, the clipped error constant
+====================================
+
+The lane's error goes to the loop controller alone, and there only into the
+band distortion ``D[b]`` (19 bits), its exceed flag, and the 49-bit flag
+register, which takes one flag at every band end of a pass. Flags leave it in
+two ways, both gated by the pass's own fit. The kept flags load only at the
+decision of a pass that fits, and the scale-factor raise reads the current
+flags only if the pass fits and the kept flags otherwise. The mutant changes
+lane 0's error only where lane 0 clips, and the same token sets the pass's
+clipped flag, so that pass cannot fit. Its 49 flags are all replaced by the
+49 band ends of the next pass before that pass's decision, and ``D[b]`` is
+cleared at every band end. Nothing else reads the error, so the loop figures
+(``LOOP_*``), the kept pass and the emitted stream are the same.
+
+The weak spots named for this argument hold:
+
+* Sums stay in range. A band has at most 16 coefficients (band 48), so even
+  with every one clipped ``D[b]`` is at most 327,680 at LANES 2 and 294,912 at
+  LANES 4 under the mutant, below 2^19, and the per-token sum of at most
+  73,728 fits its 17 bits. No sum wraps into a fitting value.
+* The clipped flag is cleared only at the pass's last token and set by any
+  token, and a pass's last token is never followed by a pass token in the same
+  cycle, so a clip in the last token still stops the pass from fitting.
+* At LANES 2 lane 0 takes coefficients 0 and 2 of every word and lane 1 the
+  other two. The mutant sits in lane 0 only, and either lane's clip blocks the
+  fit.
+* ``scan_en`` high opens every clock gate in the RTL, so the flags and the
+  kept flags would load in every cycle and a clipped pass's flags could reach
+  the raise. In the chip ``scan_en`` high switches every register to its scan
+  chain, so that state exists only in the RTL, and the bench holds
+  ``scan_en`` low. Sign-off's proof frees the clock gates' outputs, which
+  admits such traces as well.
+
+A probe added to a copy of the bench counted the pass tokens in which lane 0
+clipped. At LANES 2 the workload run has 2 of them and the passes run 7, each in
+a pass of its own, and the tdm, steady and resets runs have none. At LANES 4
+the workload has none and the passes run 7. None of these passes fitted, and every
+run passes on the mutant.
+
+A miter of two loop controllers settles the rest (``runs/mutant5/prove.sh``,
+which writes its files into ``build/mutant5``). Both copies take the same free
+inputs (start, budget, thresholds, every lane's code length, clipped flag and
+error), except that lane 0's error is 16384 in one copy and 24576 in the other
+whenever lane 0's clipped input is set. The controller's four clock gates are
+written as register enables on ``clk``, which is what a latch gate with
+``scan_en`` low does, the miter starts from reset, and every output of the
+controller is compared. Lane 0's error feeds nothing else, so equal outputs
+for every input sequence mean an equal chip.
+
+With the outputs alone as the property, ABC's ``pdr`` was stopped by a CPU
+limit of 1,800 s at frame 73 at LANES 4 and frame 137 at LANES 2, both one
+pass period, since a clipped pass's flags live on into the next pass. The
+miter therefore also asserts the argument itself. Every register of the two
+copies is equal except the distortion and the flags, the distortions differ
+only while the pass has clipped, a flag that differs is either one that the
+current pass wrote while clipping or an older one while the last decision did
+not fit, and a pass's last token comes at its fixed tick. With these,
+k-induction (depth 12, Yices) proves the miter.
+
+.. table:: Proof of mutant 5 (``runs/mutant5/prove.sh``)
+
+   ==============================================  ==================================  =======
+   task                                            outcome                             CPU (s)
+   ==============================================  ==================================  =======
+   lanes2, the mutant at LANES 2                   proved                              22
+   lanes4, the mutant at LANES 4                   proved                              28
+   flags, the flag register compared instead       differs in step 9                   4
+   unclipped, an error change without a clip       distortion invariant fails, step 8  3
+   nofit, a fit that ignores clipping              flag invariant not inductive        28
+   ==============================================  ==================================  =======
+
+The last three rows show that the mutant does reach the flags and that the
+proof rests on the clip blocking the fit. The proof covers ``scan_en`` low, as
+argued above.
+
 What stays open
 ===============
 
-The chip catches 24 of 30 (bar 26) and 18 of 20 control mutants (bar 14), so
+The chip catches 25 of 30 (bar 26) and 18 of 20 control mutants (bar 14), so
 the mutants row stays in signoff/pending with each survivor's argument and
-proof outcome.
+proof outcome. Mutant 15 is now caught. Mutants 5, 10, 12, 13 and 22 survive
+with the arguments above. Test mode gives 10 and 22 nothing new, because a low
+``link_rst_n`` resets the receiver at once in both modes.
