@@ -166,7 +166,11 @@ unmutated rows from the bench built as ``tb/run_bench.sh`` builds it, where all
 six runs pass at LANES 2. ``signoff run signoff/aenc.toml --only mutants`` then
 gave 25 of 30 (724 s) against 24 of 30 (688 s) before, with mutant 15 caught by
 the steady run and every other verdict unchanged, the control draw still at 18
-of 20.
+of 20. The steady run also passes on the gate-level bench of run S22's final
+netlist, rebuilt with this bench, from random starts with seeds 1 to 3 and
+from all ones. In the netlist ``scan_out`` carries the chain ends while
+``test_mode`` is high, so the run's pin check on ``scan_out`` is off for those
+few hundred cycles.
 
 Mutant 5, the clipped error constant
 ====================================
