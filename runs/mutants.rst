@@ -138,18 +138,25 @@ arrives, so no register or pin changes, and the pulse itself is not visible
 in the flattened netlist that the mutated bench simulates.
 
 A pulse taken by ``aenc_ctrl`` needs an encoder reset that starts after the
-last nibble's update and ends before the next one, which ``CTRL.ENC_RST``
-cannot give. Test mode can. Every reset then follows ``rst_n``, so a set
+last nibble's update and is over by the cycle after the next update, which
+``CTRL.ENC_RST`` cannot give. Test mode can. Every reset then follows ``rst_n``, so a set
 ``CTRL.ENC_RST`` holds nothing until ``test_mode`` falls, and ``test_mode`` low
 for one ``clk`` cycle is a one-cycle encoder reset. The SPI shifter runs on
 ``clk`` in test mode, so the host can write ``CTRL`` there. With that reset on
 the update after the last nibble of a block's burst, the mutant raises
 ``IRQ_STATUS.BLOCK`` and ``irq`` for a cancelled burst and wraps the count of
 blocks in flight from 0 to 7, which leaves ``STATUS.BUSY`` set until the next
-reset. The
-interface document now says that a reset of any length cancels the event and
-frees ``BUSY`` (doc/interface.rst, IRQ, and doc/plan.rst, Test mode), and the
-steady run ends with exactly this reset (tb/README.rst).
+reset. The interface document now says that a reset of any length cancels the
+event and frees ``BUSY`` (doc/interface.rst, IRQ, and doc/plan.rst, Test
+mode), and the steady run ends with exactly this reset (tb/README.rst).
+
+The other routes named for this mutant give nothing. A pulse on ``rst_n``,
+however short, also resets the port's own registers through ``rst_sys_n``, in
+test mode too, so ``ending_q`` is gone before any update. The order of the
+``CTRL`` writes and the phase of the divider at which the reset lands only
+move it into or out of the four-cycle window, and a cut burst never sets
+``ending_q``, so the next block's burst starts from the same state in both
+designs.
 
 .. table:: Steady run with the one-cycle encoder reset
 
