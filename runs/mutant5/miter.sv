@@ -78,6 +78,7 @@ module miter #(parameter int LANES = 2) (
     return n;
   endfunction
 
+  // Every register but the distortion and the flags
   logic regs_same;
   always_comb begin
     regs_same = {u_a_.phase, u_a_.tick, u_a_.emit_word, u_a_.emit_part,
@@ -107,6 +108,9 @@ module miter #(parameter int LANES = 2) (
         regs_same = 1'b0;
   end
 
+  // A flag above fresh was written by the current pass and may differ only
+  // while that pass has clipped; an older one only while the last decision
+  // did not fit
   logic flags_ok;
   int   fresh;
   always_comb begin
