@@ -144,6 +144,19 @@ when bursts start, and every memory rule holds.
 Both therefore still survive in sign-off's count. The memory rules were seen
 to fail on mutant 91, which the chunk compare already catches.
 
+Two more readings of mutant 12 at the memories were tried, on traces of the
+steady run's transform store (``u_xstore``) and spectrum store (``u_spec0``)
+with and without the mutant. Words read from the finished half of the
+transform store, less words written into the spectrum store, peak at 3 in
+both designs, well inside the eight places of the landing buffer, so a count
+rule at the memories cannot see unlimited credits at LANES 2. And the plan's
+rule that spectrum writes land only in turnaround and idle cycles holds
+in both, because at LANES 2 the lanes read every other cycle. A check of the
+burst's latency to the cycle would need the transform's, masking's and
+packer's cycles and the landing of each word fixed in the specification,
+which gives them only approximately (doc/interface.rst, Latency), so it was
+not written.
+
 Mutant 15, burst_done after a short encoder reset
 ==================================================
 
