@@ -15,7 +15,7 @@ CI_ENV = env $(addprefix -u ,$(foreach name,$(.VARIABLES),$(if $(filter file ove
 # Checks of the sources at each level, mutants included
 CI_FUNCTION = lock,design,bench,coverage,mutants
 
-CI_STEPS = signoff-quant signoff-aenc reset-x flow-quant early-quant targets-quant scan-quant flow-aenc early-aenc targets-aenc scan-aenc
+CI_STEPS = signoff-quant signoff-aenc rules reset-x flow-quant early-quant targets-quant scan-quant flow-aenc early-aenc targets-aenc scan-aenc
 
 .PHONY: test $(CI_STEPS:%=ci-%)
 
@@ -71,6 +71,13 @@ ci-targets-aenc: ci-flow-aenc
 	@echo "ci: targets of aenc"
 	@$(CI_ENV) $(CHECK_TARGETS) aenc --def $(ROOT)/build/aenc/place.def --partition-def quant=$(ROOT)/build/quant/place.def
 	@touch $(CI_PASSED)/targets-aenc
+
+# The memory and unit port rules, which sign-off's bench may not carry since
+# they reach inside the design: the six runs on the RTL with the rules bound
+ci-rules:
+	@echo "ci: bench runs with the memory and unit port rules"
+	@$(CI_ENV) timeout $(CI_STEP_LIMIT) $(ROOT)/tb/run_bench.sh --out $(CI_DIR)/rules
+	@touch $(CI_PASSED)/rules
 
 # Four-state reset of the RTL, and scan shift through the placed netlists
 ci-reset-x:

@@ -63,8 +63,7 @@
       "tb/aenc_tb_tdm.sv",
       "tb/aenc_tb_spi.sv",
       "tb/aenc_tb_outport.sv",
-      "tb/aenc_tb.sv",
-      "tb/aenc_tb_rules.sv"
+      "tb/aenc_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -144,6 +144,10 @@ when bursts start, and every memory rule holds.
 Both therefore still survive in sign-off's count. The memory rules were seen
 to fail on mutant 91, which the chunk compare already catches.
 
+The rules file was later taken out of sign-off's bench, since sign-off's
+design check fails a bench that reaches inside the design. It runs in
+``tb/run_bench.sh`` and CI instead, and sign-off's count does not depend on it.
+
 Two more readings of mutant 12 at the memories were tried, on traces of the
 steady run's transform store (``u_xstore``) and spectrum store (``u_spec0``)
 with and without the mutant. Words read from the finished half of the
