@@ -9,3 +9,7 @@ S21,quant,2d87864,layout,R8
 S21,quant,2d87864,report.json,b00d21f31ddcbd813cc250f199c75fe78b64ba3822d95071386eb6347e1be303
 S22,aenc,2d87864,layout,R10
 S22,aenc,2d87864,report.json,2978ab49a48a835014e506278a7afa34f68acb914adaae518022c4c2da74815f
+S25,quant,2d87864,layout,R8
+S25,quant,2d87864,report.json,ecfdbf1570bb509a31e042c5fb76bcfa94bcb4b87ace55788070047362c9235f
+S26,aenc,2d87864,layout,R10
+S26,aenc,2d87864,report.json,f1aca0858d9144546a46003134e83dc90626e069e55f35f28925f23f87b2aa3a

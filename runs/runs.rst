@@ -97,6 +97,16 @@ run's record is the section named in the last column.
                   folder: PASS
    S22     aenc   --release run of R10 after S21:      +0.104     0       +0.042 (fast)    -         0    -         release-1.2.rst
                   FAIL on the three rows only
+   S23     quant  make signoff from a clean checkout   +1.378     0       +0.133 (fast)    -         0    -         release-1.3.rst
+                  of 730f7dc: PASS
+   S24     aenc   make signoff from a clean checkout   -          -       -                -         -    -         release-1.3.rst
+                  of 730f7dc, stopped: design fails
+                  on the bench's binds
+   S25     quant  --release run of R8 with the bench   +1.378     0       +0.133 (fast)    -         0    -         release-1.3.rst
+                  of release 1.3: PASS
+   S26     aenc   --release run of R10 with the bench  +0.104     0       +0.042 (fast)    -         0    -         release-1.3.rst
+                  of release 1.3: FAIL on the three
+                  rows only
    ======  =====  ===================================  =========  ======  ===============  ========  ===  ========  ====================
 
 Utilization is of the rows open to cells (P and R runs) or of the core (S
