@@ -160,8 +160,8 @@ no violation (0 items, about 45 minutes). The deck was made at run time from
 the kit's own antenna.drc with three substitutions and is not kept here.
 
 CI (.ci/run, ``make test``) passed from a clean clone of commit 2966b9d with
-an empty HOME: 12 of 12 steps, among them the new step ``rules``, in 2,237 s
-while ``make signoff`` ran beside it. The same rehearsal of commit 730f7dc
+an empty HOME: 12 of 12 steps, among them the new step ``rules``, in 2,237 s,
+with S26 and ``make signoff`` running beside it. The same rehearsal of 730f7dc
 failed one step, the chip's design check on the rules file's binds.
 
 Excerpt
