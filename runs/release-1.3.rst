@@ -11,9 +11,9 @@ remade from the runs that they name.
 The layouts of a clean build
 ============================
 
-A clean build of commit cb3d2f0 and the build of ``make signoff`` from a
-clean checkout of commit 730f7dc each gave the same DEFs as R8 and R10, byte
-for byte. Their GDS files differ from R8's and R10's only in the dates that
+A clean build of commit cb3d2f0 and the builds of ``make signoff`` from clean
+checkouts of commits 730f7dc and 2966b9d each gave the same DEFs as R8 and
+R10, byte for byte. Their GDS files differ from R8's and R10's only in the dates that
 the writer stamps on the library and on every cell, which
 ``scripts/gds_same.py`` skips and nothing else.
 
@@ -102,17 +102,18 @@ Bench
 
 .. table:: Bench in sign-off
 
-   ====================  ======  ======
-   figure                S22     S26
-   ====================  ======  ======
-   CPU of the six runs   47.6 s  39.8 s
-   line coverage         98.9%   98.9%
-   branch coverage       98.7%   98.7%
-   ====================  ======  ======
+   ====================  ======  ======  ======
+   figure                S22     S26     S28
+   ====================  ======  ======  ======
+   CPU of the six runs   47.6 s  39.8 s  47.0 s
+   line coverage         98.9%   98.9%   98.9%
+   branch coverage       98.7%   98.7%   98.7%
+   ====================  ======  ======  ======
 
-The CPU figure moves with the machine's load (tb/README.rst, Simulation
-cost). S26's bench ran with no other job on the machine and met the 40 s aim
-by 0.2 s, while runs of the same bench beside other jobs read 44 to 46 s.
+The CPU figure moves from run to run on the same bench (tb/README.rst,
+Simulation cost): S26 met the 40 s aim by 0.2 s, and S28, with no other job
+on the machine either, read 47.0 s, half of the rise in the resets run
+alone. The aim is not reliably met, and stays open.
 
 Verdicts
 ========
@@ -122,9 +123,11 @@ Verdicts
    =====  ======================================  ======================================
    level  whole run (``make signoff``, clean)     ``signoff run --release``
    =====  ======================================  ======================================
-   quant  S23: SIGNOFF PASS, 28 passed            S25: SIGNOFF PASS, 29 passed
-   aenc   S24: stopped, design fails on the       S26: SIGNOFF FAIL, 28 passed; failed:
-          bench's binds                           mutants, rtl, routing
+   quant  S27: SIGNOFF PASS, 28 passed            S25: SIGNOFF PASS, 29 passed
+          (S23: PASS)
+   aenc   S28: SIGNOFF OPEN, 27 passed, open:     S26: SIGNOFF FAIL, 28 passed; failed:
+          mutants, rtl, routing (S24: stopped,    mutants, rtl, routing
+          design fails on the bench's binds)
    =====  ======================================  ======================================
 
 S24, the chip's whole run in ``make signoff`` from a clean checkout of
@@ -135,7 +138,16 @@ release runs ran in the default folders, the partition first: S25 at commit
 730f7dc, whose partition inputs equal 2966b9d's (the partition's bench never
 listed the rules file), and S26 at 2966b9d.
 
-The two ``tool:`` rows were tried again in S26 with signoff 1.6d and fail
+``make signoff`` from a clean clone of commit 2966b9d with an empty HOME and
+an empty build folder took 4,743 s (79 minutes) and ended with exit 0. It
+ran S27 and S28 and its own checks on the final layouts, which all passed:
+reset from an unknown state, scan shift (4 chains of 1,709 to 1,710), the
+target check (quant 26 and aenc 51 passed, TARGETS PASS), flat timing (setup
++0.126 ns, hold +0.112 ns), the IR split and the bus plan. S28 gives the
+same slack, power and IR drop as S26. Its bus plan is labelled with the
+default runs of integ.mk (S18, S17), which judged the same layouts.
+
+The two ``tool:`` rows were tried again in S26 and S28 with signoff 1.6d and fail
 as before: rtl reports the same 57 u_mask registers, routing the same 32
 bond pad pins on TopMetal2.
 
@@ -222,4 +234,4 @@ Open
   release 1.2.
 * Skew of ``clk`` 0.399 ns against 0.20 ns (runs/clocks.rst), and setup margin
   at the chip of +0.104 ns, as in release 1.2.
-* The bench's 40 s aim is met by 0.2 s in S26 only when nothing else runs.
+* The bench's 40 s aim: 39.8 s in S26 but 47.0 s in S28 on the same bench.

@@ -107,6 +107,10 @@ run's record is the section named in the last column.
    S26     aenc   --release run of R10 with the bench  +0.104     0       +0.042 (fast)    -         0    -         release-1.3.rst
                   of release 1.3: FAIL on the three
                   rows only
+   S27     quant  make signoff from a clean checkout   +1.378     0       +0.133 (fast)    -         0    -         release-1.3.rst
+                  of 2966b9d: PASS
+   S28     aenc   make signoff from a clean checkout   +0.104     0       +0.042 (fast)    -         0    -         release-1.3.rst
+                  of 2966b9d: OPEN on the three rows
    ======  =====  ===================================  =========  ======  ===============  ========  ===  ========  ====================
 
 Utilization is of the rows open to cells (P and R runs) or of the core (S
