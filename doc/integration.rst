@@ -15,9 +15,9 @@ the quantizer's loop in the bus plan.
 Figures of the current layout
 =============================
 
-Every figure in this table comes from the layouts of release 1.2 (chip R10,
-partition R8), which runs S18 and S22 (chip) and S17 and S21 (partition)
-judged. The bond list and the bus plan are generated from the layout by
+Every figure in this table comes from the layouts of releases 1.2 and 1.3
+(chip R10, partition R8), which runs S18, S22, S26 and S28 (chip) and S17,
+S21, S25 and S27 (partition) judged. The bond list and the bus plan are generated from the layout by
 ``make handoff``, so their figures follow it by themselves.
 
 .. table:: Layout figures
@@ -26,8 +26,10 @@ judged. The bond list and the bus plan are generated from the layout by
    figure                               value                                run
    ===================================  ===================================  ======
    die                                  3,090 x 2,995 um                     S22
-   core                                 2,414.40 x 2,317.14 um at            S22
-                                        (337.92, 340.20) um
+   core                                 2,414.40 x 2,317.14 um at            R10
+                                        (337.92, 340.20) um (sign-off's box
+                                        of the rows 2,414.40 x 1,666.98 um,
+                                        S22)
    pad site pitch                       153.125 um north and south,          S22
                                         147.188 um west and east
    notch (south-east corner of the      434.88 x 434.70 um, from x =         S22
@@ -235,8 +237,8 @@ at the chip level within the 2% share.
 Known misses and weaknesses
 ===========================
 
-The partition is signed off (S17 from a clean checkout, S21 at release). The
-chip is not: its whole run S18 ends SIGNOFF OPEN and its release run S22
+The partition is signed off (S27 from a clean checkout, S25 at release). The
+chip is not: its whole run S28 ends SIGNOFF OPEN and its release run S26
 SIGNOFF FAIL, on the three items below, each a row in signoff/pending.
 ``make handoff`` therefore builds the views and reports the chip's verdict as
 not passed.
@@ -246,11 +248,11 @@ not passed.
    ===================================  ===========================================================
    item                                 reason
    ===================================  ===========================================================
-   mutants at the chip                  24 of 30 caught against a bar of 26. Repeated without
-                                        sign-off's 20 s limit, the proofs of four survivors stay
-                                        undecided and two find traces that the pins cannot give.
-                                        One of the four moves a burst's start by 8 to 12 cycles,
-                                        which the specification does not fix (runs/mutants.rst).
+   mutants at the chip                  25 of 30 caught against a bar of 26 (S26). One survivor
+                                        is proved unable to reach a port, two are caught by the
+                                        bench's unit port rules on the RTL but not in sign-off's
+                                        flattened netlist, and two need resets that the pins
+                                        cannot give (runs/mutants.rst).
    rtl check, ``u_mask.steady_q``       The check pairs the flags of this unpacked array by their
                                         bit in a flattened vector, element 0 at the top, and so
                                         reports 57 registers as different. Paired by element
@@ -265,11 +267,12 @@ not passed.
                                         the 0.20 ns aimed for. The east region, with 72% of the
                                         registers, spreads 0.338 ns and arrives early
                                         (runs/clocks.rst). Timing passes with it at every corner.
-   setup margin                         +0.104 ns at the slow corner (S22), on the recovery of
+   setup margin                         +0.104 ns at the slow corner (S26), on the recovery of
                                         the window's registers from the encoder reset. ``clk``
                                         above 85.7 MHz is not timed.
-   bench run time                       The six bench runs take 48 s of processor time in
-                                        sign-off's bench check (S22), over its 40 s aim.
+   bench run time                       The six bench runs took 39.8 s of processor time in
+                                        sign-off's bench check in S26 and 47.0 s in S28, so
+                                        the 40 s aim is not reliably met.
    short blocks                         A short block's aliasing does not cancel against the long
                                         blocks beside it, so a decoder cannot rebuild the samples
                                         around a switch exactly. The chip encodes as specified.
