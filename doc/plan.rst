@@ -592,8 +592,9 @@ Resets
 ``rst_n`` asserts asynchronously everywhere. Each domain releases it in step
 with its own clock:
 
-* ``clk``: a reset synchronizer, then the encoder reset ``enc_rst_n``, which is
-  also held by ``CTRL.ENC_RST``.
+* ``clk``: a reset synchronizer (``u_rst_clk``), then a reset stage in each
+  region of the floorplan (below). The encoder's stages are also held by
+  ``CTRL.ENC_RST``.
 * ``tdm_bclk``: a reset synchronizer whose input is low while ``rst_n`` is low
   or ``CTRL.TDM_RST`` or ``CTRL.ENC_RST`` is set.
 * ``spi_sclk``: no synchronizer, because the clock runs only during a transfer
@@ -606,6 +607,52 @@ with its own clock:
   transfer that ``rst_n`` interrupts is therefore ignored to its end, and the
   shifter always starts on a transfer boundary with its counters released
   while the clock is still.
+
+The synchronizer drives only the reset stages of ``clk``. A stage is a
+flip-flop and a test-mode bypass mux (``aenc_rst_stage``): the synchronized
+reset asserts the flip-flop at once, and it is released by its input on the
+next ``clk`` edge. Each stage drives the registers of one region, and the
+floorplan places it there (flow/aenc/macros.tcl finds it by name), so a reset
+net reaches its loads through a local buffer tree and never crosses the die.
+The stage's own input comes from one register over a whole cycle, with one
+load a stage.
+
+.. table:: Reset stages of clk
+
+   ==================  =======================================  ==========================  ======================
+   stage               resets                                   region (anchor)             input
+   ==================  =======================================  ==========================  ======================
+   ``u_sys_west``      SPI registers and request registers      west corridor, at the       1 (after the
+                                                                tables                      synchronizer)
+   ``u_sys_east``      control's status, errors and IRQ;        east corridor, mid-height   1
+                       output port divider and registers
+   ``u_enc_window``    window writer, read pipeline             west corridor, upper S5     ``~CTRL.ENC_RST``
+   ``u_enc_cap0`` to   capture registers of strips S0 to S5     each strip's capture        ``~CTRL.ENC_RST``
+   ``u_enc_cap5``                                               region
+   ``u_enc_xform``     transform                                bay beside ``u_xstore``     ``~CTRL.ENC_RST``
+   ``u_enc_mask``      masking                                  east channel, west part     ``~CTRL.ENC_RST``
+   ``u_enc_pack``      packer, output port's stop               east channel, east part     ``~CTRL.ENC_RST``
+   ``u_enc_ctrl``      control's engine state                   east corridor, foot         ``~CTRL.ENC_RST``
+   ``u_enc_quant``     the partition's ``rst_n``                beside the partition's      ``~CTRL.ENC_RST``
+                                                                pin, west corridor
+   ``u_link``          slot handshake, window and control       west corridor, mid S5       ``~CTRL.TDM_RST &
+                       side; receiver's synchronizer                                        ~CTRL.ENC_RST``
+   ==================  =======================================  ==========================  ======================
+
+The encoder stages are copies of one register with the same input, so every
+region leaves the encoder reset in the same cycle, one ``clk`` edge after
+the synchronizer as before. The two ``u_sys`` stages release one edge after
+the synchronizer. Copies of the synchronizer's second stage would keep the
+cycle, but they would give its first stage several loads, which the
+synchronizer scheme forbids. The registers that they reset therefore leave
+reset in the same cycle as the encoder. Nothing at the pins has a fixed
+cycle from ``rst_n``: the synchronizer's own release already moves by one
+``clk`` cycle with the phase of ``rst_n``, and ``out_clk`` starts from reset
+one ``clk`` period later than in release 1.3.
+
+In test mode each stage's bypass passes ``rst_n``, so scan controls every
+reset, as before. The stages' flip-flops are kit cells kept by name, so that
+synthesis does not merge the copies.
 
 .. table:: What each reset does
 

@@ -32,7 +32,15 @@ module aenc_core (
   logic bclk_root;
   logic sclk_root;
   logic rst_sys_n;
-  logic enc_rst_n;
+  logic sys_west_rst_n;
+  logic sys_east_rst_n;
+  logic enc_window_rst_n;
+  logic [5:0] enc_cap_rst_n;
+  logic enc_xform_rst_n;
+  logic enc_mask_rst_n;
+  logic enc_quant_rst_n;
+  logic enc_pack_rst_n;
+  logic enc_ctrl_rst_n;
   logic link_rst_n;
   logic rx_rst_n;
   logic ctrl_enc_rst;
@@ -62,14 +70,22 @@ module aenc_core (
   aenc_resets u_resets (
     .clk         (clk),
     .bclk        (bclk_root),
-    .rst_n       (rst_n),
-    .rst_sys_n   (rst_sys_n),
-    .test_mode   (test_mode),
-    .ctrl_enc_rst(ctrl_enc_rst),
-    .ctrl_tdm_rst(ctrl_tdm_rst),
-    .enc_rst_n   (enc_rst_n),
-    .link_rst_n  (link_rst_n),
-    .rx_rst_n    (rx_rst_n)
+    .rst_n           (rst_n),
+    .rst_sys_n       (rst_sys_n),
+    .test_mode       (test_mode),
+    .ctrl_enc_rst    (ctrl_enc_rst),
+    .ctrl_tdm_rst    (ctrl_tdm_rst),
+    .sys_west_rst_n  (sys_west_rst_n),
+    .sys_east_rst_n  (sys_east_rst_n),
+    .enc_window_rst_n(enc_window_rst_n),
+    .enc_cap_rst_n   (enc_cap_rst_n),
+    .enc_xform_rst_n (enc_xform_rst_n),
+    .enc_mask_rst_n  (enc_mask_rst_n),
+    .enc_quant_rst_n (enc_quant_rst_n),
+    .enc_pack_rst_n  (enc_pack_rst_n),
+    .enc_ctrl_rst_n  (enc_ctrl_rst_n),
+    .link_rst_n      (link_rst_n),
+    .rx_rst_n        (rx_rst_n)
   );
 
   // ---------------------------------------------------------------------------
@@ -115,7 +131,8 @@ module aenc_core (
 
   aenc_window u_window (
     .clk        (clk),
-    .rst_n      (enc_rst_n),
+    .rst_n      (enc_window_rst_n),
+    .cap_rst_n  (enc_cap_rst_n),
     .link_rst_n (link_rst_n),
     .slot_req   (slot_req),
     .slot_index (slot_index),
@@ -228,7 +245,7 @@ module aenc_core (
 
   aenc_xform u_xform (
     .clk          (clk),
-    .rst_n        (enc_rst_n),
+    .rst_n        (enc_xform_rst_n),
     .start        (xf_start),
     .start_channel(xf_channel),
     .start_block  (xf_block),
@@ -310,7 +327,7 @@ module aenc_core (
 
   aenc_mask u_mask (
     .clk          (clk),
-    .rst_n        (enc_rst_n),
+    .rst_n        (enc_mask_rst_n),
     .thr_offset   (cfg_thr_offset),
     .energy_ready (energy_ready),
     .energy_we    (energy_we),
@@ -361,7 +378,7 @@ module aenc_core (
 
   aenc_quant u_quant (
     .clk        (clk),
-    .rst_n      (enc_rst_n),
+    .rst_n      (enc_quant_rst_n),
     .scan_en    (scan_en),
     .scan_in    (scan_in),
     .scan_out   (quant_scan_out),
@@ -412,7 +429,7 @@ module aenc_core (
 
   aenc_pack u_pack (
     .clk            (clk),
-    .rst_n          (enc_rst_n),
+    .rst_n          (enc_pack_rst_n),
     .emit_valid     (emit_valid),
     .emit_ready     (emit_ready),
     .emit_bits      (emit_bits),
@@ -448,8 +465,8 @@ module aenc_core (
 
   aenc_outport u_outport (
     .clk             (clk),
-    .rst_sys_n       (rst_sys_n),
-    .rst_n           (enc_rst_n),
+    .rst_sys_n       (sys_east_rst_n),
+    .rst_n           (enc_pack_rst_n),
     .burst_start     (burst_start),
     .burst_half      (burst_half),
     .burst_block     (burst_block),
@@ -492,7 +509,7 @@ module aenc_core (
     .spi_mosi          (spi_mosi),
     .spi_miso          (spi_miso),
     .clk               (clk),
-    .rst_n             (rst_sys_n),
+    .rst_n             (sys_west_rst_n),
     .test_mode         (test_mode),
     .test_rst_n        (rst_n),
     .scan_en           (scan_en),
@@ -524,8 +541,8 @@ module aenc_core (
 
   aenc_ctrl u_ctrl (
     .clk             (clk),
-    .rst_n           (enc_rst_n),
-    .rst_sys_n       (rst_sys_n),
+    .rst_n           (enc_ctrl_rst_n),
+    .rst_sys_n       (sys_east_rst_n),
     .link_rst_n      (link_rst_n),
     .run             (ctrl_run),
     .tables_loaded   (ctrl_tables_loaded),

@@ -378,12 +378,29 @@ module aenc_spi
   assign tbl_wdata = {table_high_q, req_data_q};
 
   // ---------------------------------------------------------------------------
-  // Read data
+  // Read data. The request's address is taken on the read pulse and the
+  // register mux reads it in the next cycle, so that the mux and its sources
+  // across the die have a whole clk cycle and the word from spi_sclk passes
+  // no logic. The word is held a byte ahead of use, so the cycle costs nothing.
 
+  logic [15:0] rd_addr_q;
+  logic        rd_load_q;
   logic [31:0] reg_value;
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_addr_q <= '0;
+      rd_load_q <= 1'b0;
+    end else begin
+      rd_load_q <= reg_read && !(is_table && stopped);
+      if (reg_read) begin
+        rd_addr_q <= req_addr_q;
+      end
+    end
+  end
+
   always_comb begin
-    case (req_addr_q)
+    case (rd_addr_q)
       ADDR_ID:          reg_value = ID_VALUE;
       ADDR_CAPS:        reg_value = CAPS_VALUE;
       ADDR_CTRL:        reg_value = {26'd0, tdm_rst_q, enc_rst_q, 2'd0, tables_loaded_q, run_q};
@@ -406,7 +423,7 @@ module aenc_spi
     if (!rst_n) begin
       rd_hold_q <= '0;
     end else begin
-      if (reg_read && !(is_table && stopped)) begin
+      if (rd_load_q) begin
         rd_hold_q <= reg_value;
       end else if (tbl_done_q) begin
         rd_hold_q <= tbl_low_half_q ? tbl_data_q[31:0] : tbl_data_q[63:32];

@@ -7,6 +7,7 @@
 module aenc_window (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic [5:0]   cap_rst_n,
   input  logic         link_rst_n,
   input  logic         slot_req,
   input  logic [2:0]   slot_index,
@@ -209,12 +210,12 @@ module aenc_window (
   // ------------------------------------------------------------------
   // Capture registers at the strips
 
-  aenc_strip_capture u_cap0 (.clk(clk), .rst_n(rst_n), .rdata(strip_rdata[63:0]), .samples(captured[0]));
-  aenc_strip_capture u_cap1 (.clk(clk), .rst_n(rst_n), .rdata(strip_rdata[127:64]), .samples(captured[1]));
-  aenc_strip_capture u_cap2 (.clk(clk), .rst_n(rst_n), .rdata(strip_rdata[191:128]), .samples(captured[2]));
-  aenc_strip_capture u_cap3 (.clk(clk), .rst_n(rst_n), .rdata(strip_rdata[255:192]), .samples(captured[3]));
-  aenc_strip_capture u_cap4 (.clk(clk), .rst_n(rst_n), .rdata(strip_rdata[319:256]), .samples(captured[4]));
-  aenc_strip_capture u_cap5 (.clk(clk), .rst_n(rst_n), .rdata(strip_rdata[383:320]), .samples(captured[5]));
+  aenc_strip_capture u_cap0 (.clk(clk), .rst_n(cap_rst_n[0]), .rdata(strip_rdata[63:0]), .samples(captured[0]));
+  aenc_strip_capture u_cap1 (.clk(clk), .rst_n(cap_rst_n[1]), .rdata(strip_rdata[127:64]), .samples(captured[1]));
+  aenc_strip_capture u_cap2 (.clk(clk), .rst_n(cap_rst_n[2]), .rdata(strip_rdata[191:128]), .samples(captured[2]));
+  aenc_strip_capture u_cap3 (.clk(clk), .rst_n(cap_rst_n[3]), .rdata(strip_rdata[255:192]), .samples(captured[3]));
+  aenc_strip_capture u_cap4 (.clk(clk), .rst_n(cap_rst_n[4]), .rdata(strip_rdata[319:256]), .samples(captured[4]));
+  aenc_strip_capture u_cap5 (.clk(clk), .rst_n(cap_rst_n[5]), .rdata(strip_rdata[383:320]), .samples(captured[5]));
 
   // ------------------------------------------------------------------
   // Read pipeline: request, strip, capture, select

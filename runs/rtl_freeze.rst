@@ -30,3 +30,25 @@ in its south-east corner; the partition ``quant`` 665.28 x 914.76 um with a
 core of 655.68 x 907.2 um. The chip's core is set by the north row of strips
 (its cells fill 38% of the area outside notch, macros and halos); the
 partition's by 52% of its own.
+
+Changes after the freeze
+========================
+
+Release 1.4 changes the chip's RTL (not the partition's) for reasons from
+the run records of S26 and S28.
+
+.. table:: RTL changes of release 1.4
+
+   ==================================  ============================================  ==========================
+   change                              reason (report)                               files
+   ==================================  ============================================  ==========================
+   a reset stage a region              worst setup path of S26 and S28: recovery     aenc_resets.sv,
+   (doc/plan.rst, Resets)              from ``u_resets.enc_q`` to                    aenc_core.sv,
+                                       ``u_window.addr_q[61]`` at +0.104 ns through  aenc_window.sv
+                                       about 70 repair buffers from the south
+                                       corridor to the north band
+   register read address taken on the  worst data path of S26 and S28:               aenc_spi.sv
+   read pulse, read mux in the next    ``u_spi.req_addr_q[11]`` to
+   cycle                               ``u_spi.rd_hold_q[20]`` at +0.200 ns, a
+                                       one-period bound across the read mux
+   ==================================  ============================================  ==========================

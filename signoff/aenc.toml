@@ -87,7 +87,7 @@ reason = "rst_n asserts at once and is released through a reset synchronizer on 
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core.u_resets.link_q"]
+from = ["u_core.u_resets.u_link.u_flop"]
 modes = ["func"]
 reason = "the soft reset bits reach the bit clock domain only through the receiver's reset synchronizer"
 
@@ -130,7 +130,7 @@ reason = "read data is written on clk within the dummy byte, eight spi_sclk peri
 
 [[crossing]]
 scheme = "other"
-from = ["u_core.u_rst_clk.sync_q"]
+from = ["u_core.u_resets.u_sys_west.u_flop"]
 to = ["u_core.u_spi.req_*", "u_core.u_spi.u_armed.u_flop"]
 modes = ["func"]
 reason = "the request registers load only on a complete word, which needs the armed flag that this reset clears, so their inputs equal their state when it is released; the armed flag holds its value and is released from reset while spi_csn sets it or while sclk is still within a cut transfer"

@@ -89,6 +89,10 @@ LEVEL_HOOKS = $(AENC_PLAN_FILES) $(QUANT_SCAN) $(LEVEL_CTS_TCL)
 # takes as many as make the four whole chains equal.
 export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
+
+# Reset hubs ahead of the first repair: each reset stage's loads outside its
+# own region get a buffer at their centre (doc/plan.rst, Resets)
+export PRE_RESIZE_TCL = $(LEVEL_DIR)/reset_hubs.tcl
 export SCAN_CHAINS = 4
 export SCAN_NO_TAIL = *meta_q*
 export SCAN_BLOCK = u_core.u_quant

@@ -60,12 +60,120 @@ foreach role {win0 win1 win2 win3 win4 win5} {
     {*}[lmap c $region_box {plan_um $c}]]
 }
 
+
+# Reset stages (doc/plan.rst, Resets), each in the region of the registers
+# that it resets, found by name. Anchors follow from the macros' places: the
+# capture regions, the corridors beside the partition, the bay beside the
+# transform store and the channel under the band store. The stages' flip-flop
+# and bypass mux stand side by side on the nearest row, placed FIRM so that
+# the placer keeps them there.
+proc stage_box {plan role} {
+  set box [[dict get $plan macros $role] getBBox]
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+lassign [stage_box $plan tables] tables_x0 tables_y0 tables_x1 tables_y1
+lassign [stage_box $plan quant] quant_x0 quant_y0 quant_x1 quant_y1
+lassign [stage_box $plan band] band_x0 band_y0 band_x1 band_y1
+lassign [stage_box $plan win5] win5_x0 win5_y0 win5_x1 win5_y1
+lassign [stage_box $plan win4] win4_x0 win4_y0 win4_x1 win4_y1
+lassign [stage_box $plan xstore] xstore_x0 xstore_y0 xstore_x1 xstore_y1
+set west_x [expr {($tables_x1 + $quant_x0) / 2}]
+set east_x [expr {($quant_x1 + $band_x0) / 2}]
+set channel_y [expr {($xstore_y1 + $band_y0) / 2}]
+set band_w [expr {$band_x1 - $band_x0}]
+
+# Partition's reset pin, on its edge, and the halo's width outside it
+set quant_pin {}
+foreach iterm [[dict get $plan macros quant] getITerms] {
+  if {[[$iterm getMTerm] getName] eq "rst_n"} { set quant_pin [$iterm getBBox] }
+}
+if {$quant_pin eq {}} { error "no rst_n pin on the partition" }
+set quant_pin_y [expr {([$quant_pin yMin] + [$quant_pin yMax]) / 2}]
+if {[$quant_pin xMax] <= $quant_x0 + [plan_dbu 1]} {
+  set quant_stage_x [expr {$quant_x0 - $halo - [plan_dbu 24]}]
+} elseif {[$quant_pin xMin] >= $quant_x1 - [plan_dbu 1]} {
+  set quant_stage_x [expr {$quant_x1 + $halo + [plan_dbu 2]}]
+} else {
+  error "the partition's rst_n pin is not on its west or east edge"
+}
+
+set stages [dict create \
+  u_sys_west   [list $west_x [expr {($tables_y0 + $tables_y1) / 2}]] \
+  u_sys_east   [list $east_x [expr {($quant_y0 + $quant_y1) / 2}]] \
+  u_link       [list $west_x [expr {($win5_y0 + $win5_y1) / 2}]] \
+  u_enc_window [list $west_x [expr {$win5_y0 + 3 * ($win5_y1 - $win5_y0) / 4}]] \
+  u_enc_quant  [list $quant_stage_x $quant_pin_y] \
+  u_enc_ctrl   [list $east_x [expr {($quant_y0 + $band_y0) / 2}]] \
+  u_enc_xform  [list [expr {($win4_x1 + $xstore_x0) / 2}] [expr {($xstore_y0 + $xstore_y1) / 2}]] \
+  u_enc_mask   [list [expr {$band_x0 + 3 * $band_w / 8}] $channel_y] \
+  u_enc_pack   [list [expr {$band_x0 + 3 * $band_w / 4}] $channel_y]]
+foreach k {0 1 2 3 4 5} {
+  set region [$block findRegion capture_win$k]
+  if {$region eq "NULL"} { error "no capture region of win$k" }
+  set rbox [lindex [$region getBoundaries] 0]
+  dict set stages u_enc_cap$k [list [expr {([$rbox xMin] + [$rbox xMax]) / 2}] [expr {([$rbox yMin] + [$rbox yMax]) / 2}]]
+}
+
+proc stage_row {y} {
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {$y >= [$box yMin] && $y < [$box yMax]} { return $row }
+  }
+  return NULL
+}
+
+set placed 0
+set stage_rows {}
+dict for {stage anchor} $stages {
+  lassign $anchor x y
+  set cells {}
+  foreach part {u_flop u_bypass} {
+    set found {}
+    foreach inst [$block getInsts] {
+      if {[string match "*u_resets.$stage.$part" [$inst getName]]} { lappend found $inst }
+    }
+    if {[llength $found] != 1} { error "expected one cell *u_resets.$stage.$part, found [llength $found]" }
+    lappend cells [lindex $found 0]
+  }
+  set row [stage_row $y]
+  if {$row eq "NULL"} { error "no row at [plan_um $y] um for $stage" }
+  set row_box [$row getBBox]
+  set site_w [[$row getSite] getWidth]
+  set x [expr {[$row_box xMin] + (($x - [$row_box xMin]) / $site_w) * $site_w}]
+  foreach cell $cells {
+    $cell setOrient [$row getOrient]
+    $cell setLocation $x [$row_box yMin]
+    $cell setPlacementStatus FIRM
+    set x [expr {$x + [[$cell getMaster] getWidth]}]
+  }
+  if {$x > [$row_box xMax]} { error "$stage runs past its row" }
+  lappend stage_rows [list [lindex [[lindex $cells 0] getLocation] 0] [$row_box yMin] $x [$row_box yMax]]
+  puts [format "reset stage %-14s at %9.2f %9.2f" $stage [plan_um [lindex $anchor 0]] [plan_um [$row_box yMin]]]
+  incr placed
+}
+if {$placed != 15} { error "placed $placed reset stages, expected 15" }
+
 # Corridors keep most of their area for wires, and some for buffers and
-# register stations on the buses that pass the partition
+# register stations on the buses that pass the partition. The blockage leaves
+# out the reset stages' own cells, which the legalizer would otherwise count
+# as fixed cells under it, and nothing more.
+proc corridor_blockage {x0 y0 x1 y1} {
+  if {$x1 > $x0 && $y1 > $y0} {
+    create_blockage -region [lmap c [list $x0 $y0 $x1 $y1] {plan_um $c}] -max_density $::env(AENC_CORRIDOR_DENSITY)
+  }
+}
 foreach corridor [dict get $plan corridors] {
-  set region {}
-  foreach coordinate $corridor { lappend region [plan_um $coordinate] }
-  create_blockage -region $region -max_density $::env(AENC_CORRIDOR_DENSITY)
+  lassign $corridor cx0 cy0 cx1 cy1
+  set bottom $cy0
+  foreach gap [lsort -integer -index 1 $stage_rows] {
+    lassign $gap gx0 gy0 gx1 gy1
+    if {$gx1 <= $cx0 || $gx0 >= $cx1 || $gy1 <= $bottom || $gy0 >= $cy1} continue
+    corridor_blockage $cx0 $bottom $cx1 $gy0
+    corridor_blockage $cx0 $gy0 $gx0 $gy1
+    corridor_blockage $gx1 $gy0 $cx1 $gy1
+    set bottom $gy1
+  }
+  corridor_blockage $cx0 $bottom $cx1 $cy1
 }
 
 # Notch: no wire and no grid on any layer, out to the pad cells, so that the
@@ -81,3 +189,4 @@ foreach layer [[ord::get_db_tech] getLayers] {
   if {[$layer getType] ne "ROUTING"} continue
   odb::dbObstruction_create $block $layer $notch_x $pad_inner [expr {$die_w - $pad_inner}] $notch_top
 }
+
