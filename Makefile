@@ -348,21 +348,47 @@ $(BUILD_DIR)/%.rpt: $(STAMPS)/%_report.sha
 	@cat $@
 
 # Clock insertion delay and skew at the registers of the final layout, at
-# both corners
+# both corners. CLOCKS_STAGE=cts or grt reads an earlier stage on its
+# estimated wires. The report fails where the registers of CLOCK_SKEW_CLOCK
+# spread by more than CLOCK_SKEW_LIMIT (ns) at the slow corner.
+
+CLOCKS_STAGE ?= final
 
 clocks: $(BUILD_DIR)/clocks.rpt
 
-$(STAMPS)/clocks.sha: $(BUILD_DIR)/final.odb FORCE
-	@$(STAMP) $@ $(BUILD_DIR)/final.def $(SDC_FILE) $(ROOT)/flow/common/clock_report.tcl
+$(STAMPS)/clocks.sha: $(BUILD_DIR)/$(CLOCKS_STAGE).odb FORCE
+	@$(STAMP) $@ $(BUILD_DIR)/$(CLOCKS_STAGE).odb $(BUILD_DIR)/$(CLOCKS_STAGE).def $(SDC_FILE) \
+	  $(ROOT)/flow/common/clock_report.tcl --setting "$(CLOCKS_STAGE) $(CLOCK_SKEW_CLOCK) $(CLOCK_SKEW_LIMIT)"
 
-clock_corner = STAGE_DEF=$(BUILD_DIR)/final.def STAGE_LEFS="$(SYNTH_LEFS)" STAGE_SDC=$(SDC_FILE) CORNER=$(1) \
-  CORNER_LIBS="$(call corner_libs,$(1))" REPORT=$(BUILD_DIR)/clocks_$(1).rpt $(OPEN_RUN) $(ROOT)/flow/common/clock_report.tcl
+clock_corner = STAGE_SDC=$(SDC_FILE) CORNER=$(1) CORNER_LIBS="$(call corner_libs,$(1))" \
+  STAGE_WIRES=$(REPORT_WIRES_$(CLOCKS_STAGE)) REPORT=$(BUILD_DIR)/clocks_$(1).rpt \
+  $(call stage_input,$(CLOCKS_STAGE)) $(ROOT)/flow/common/clock_report.tcl
 
 $(BUILD_DIR)/clocks.rpt: $(STAMPS)/clocks.sha
 	$(call logged,clocks_slow,$(call clock_corner,slow))
 	$(call logged,clocks_fast,$(call clock_corner,fast))
 	@{ cat $(BUILD_DIR)/clocks_slow.rpt; tail -n +2 $(BUILD_DIR)/clocks_fast.rpt; } > $@
 	@cat $@
+	@[ -z "$(CLOCK_SKEW_LIMIT)" ] || awk -v clock=$(CLOCK_SKEW_CLOCK) -v limit=$(CLOCK_SKEW_LIMIT) \
+	  '$$1 == clock && $$2 == "slow" && $$3 == "registers" { skew = $$8 } \
+	  END { if (skew == "") { print "$(LEVEL): no registers of " clock " at the slow corner"; exit 1 } \
+	    if (skew > limit + 0) { printf "$(LEVEL): %s spreads its registers by %.3f ns at the slow corner, over the limit of %.3f ns\n", \
+	      clock, skew, limit; exit 1 } }' $(BUILD_DIR)/clocks_slow.rpt
+
+# Reset nets of clk (source, loads by region, repeaters, recovery slack) and
+# data slews on the final layout at the slow corner. RESET_SPEF may name
+# sign-off's own parasitics instead of the flow's.
+RESET_SPEF ?= $(BUILD_DIR)/final_slow.spef
+SLEW_LIMIT ?= 1.263
+reset_inputs = STAGE_DB=$(BUILD_DIR)/final.odb STAGE_SDC=$(SDC_FILE) SPEF=$(RESET_SPEF) \
+  CORNER_LIBS="$(call corner_libs,slow)"
+
+.PHONY: resets
+resets: $(BUILD_DIR)/final.odb
+	$(call logged,reset_table,$(reset_inputs) REPORT=$(BUILD_DIR)/resets.rpt $(PNR_RUN) $(ROOT)/scripts/reset_table.tcl)
+	$(call logged,slew_report,$(reset_inputs) SLEW_LIMIT=$(SLEW_LIMIT) REPORT=$(BUILD_DIR)/slews.rpt \
+	  $(PNR_RUN) $(ROOT)/scripts/slew_report.tcl)
+	@cat $(BUILD_DIR)/resets.rpt $(BUILD_DIR)/slews.rpt
 
 # Checks of the placed level, which fail on an unconstrained endpoint, a
 # constraint that matches nothing, an illegal macro or placement, or a supply

@@ -5,7 +5,11 @@ Design review
 The plan was reviewed against the requirements before design work began, and
 again later by a second reading. The floorplan at 52% (R17 to R23) was reviewed
 again before it was routed, by a reader who had only the requirements and the
-revised plan. Each finding below has a concrete failing
+revised plan. The reset stages and the SPI read change of release 1.4 (R24 to
+R27) were reviewed by a reader who had no part in them, with the requirements,
+the plan and the change, working resets in mid-traffic at each region, the
+first access after each reset, scan with the bypasses, the partition's
+boundary and the recovery budget through the RTL and the bench. Each finding below has a concrete failing
 case. The plan now carries every fix; the last column names the test or run
 that shows it.
 
@@ -214,6 +218,48 @@ that shows it.
        the east column could not be checked.
      - A table of macro sizes and halos, and the east column's sum.
      - second reading of the fixed plan; target check macros on R10
+   * - R24
+     - medium
+     - Reset stages of release 1.4. A stage drives one unit's registers, but
+       a unit's registers stand in several regions: the transform's spectrum
+       registers in S1's band 1,605 um from its stage, the window's sample
+       registers in the west channel, the packer's port read registers in
+       S2's band. One repaired net to all of them would chain repeaters
+       across the die again.
+     - Reset hubs before the first repair (flow/aenc/reset_hubs.tcl): each
+       group of a stage's loads outside its own region gets a buffer at the
+       group's centre, so every reset net stays in one region or runs from
+       a stage to one hub.
+     - reset table (``make resets``) on the routed layout; recovery paths in
+       the slow corner's report (runs/release-1.4.rst)
+   * - R25
+     - medium
+     - The stage beside the partition's ``rst_n`` pin stood 12 um from the
+       halo, but its flip-flop and mux are 21.6 um wide, so they ended inside
+       the halo, where the rows are cut.
+     - The stage stands 24 um outside the halo.
+     - floorplan log of the layout (``reset stage u_enc_quant``); detailed
+       placement's check
+   * - R26
+     - low
+     - The one-cycle encoder reset from test mode (Test mode) is released by
+       ``test_mode`` through the thirteen bypass muxes of the encoder and
+       link stages, spread over the die. ``test_mode`` is a constant in both
+       timing modes, so nothing times that release, and regions could leave
+       the reset a cycle apart on silicon.
+     - Not fixed. It is listed as a weakness: the one-cycle reset is a test
+       feature, and the steady run checks its function at zero delay only.
+     - steady run (function); the timing is not checked
+   * - R27
+     - low
+     - The plan put the IRQ registers under ``u_sys_east``, gave every stage
+       an input from one register, and its reset table's "all stages" now
+       read as the reset stages; a comment in the SPI block said that the
+       request word passes no logic.
+     - Plan and comment corrected: IRQ under ``u_sys_west``, the ``u_sys``
+       stages take a constant, "every processing unit", and the request
+       word meets only address decodes within its bound.
+     - second reading of the plan
 
 Open weakness
 =============
@@ -223,3 +269,8 @@ A short block transforms each half of the long window's product with a
 it, so a decoder cannot reconstruct the samples around a long/short switch
 exactly. The chip encodes as specified; a transition window pair, as other
 codecs use, would need a block of look-ahead and is not built.
+
+The one-cycle encoder reset that test mode gives (R26) is released by
+``test_mode`` through thirteen bypass muxes, which no timing mode checks. A
+tester that uses it should hold ``test_mode`` low for more than one ``clk``
+period; the bench checks the function only.

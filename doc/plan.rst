@@ -611,20 +611,26 @@ with its own clock:
 The synchronizer drives only the reset stages of ``clk``. A stage is a
 flip-flop and a test-mode bypass mux (``aenc_rst_stage``): the synchronized
 reset asserts the flip-flop at once, and it is released by its input on the
-next ``clk`` edge. Each stage drives the registers of one region, and the
-floorplan places it there (flow/aenc/macros.tcl finds it by name), so a reset
-net reaches its loads through a local buffer tree and never crosses the die.
-The stage's own input comes from one register over a whole cycle, with one
-load a stage.
+next ``clk`` edge. Each stage drives the registers of one unit, and the
+floorplan places it in the region that holds most of them (flow/aenc/macros.tcl
+finds it by name). A unit's registers can stand in several regions, such as
+the window's sample registers in the west channel and its writer in the north
+band, so before the first repair each group of a stage's loads outside its
+own region gets a buffer of its own at the group's centre
+(flow/aenc/reset_hubs.tcl). Every reset net then reaches its loads through a
+buffer tree inside one region, or is a wire from a stage to one such hub.
+The encoder stages' input is ``CTRL.ENC_RST`` from its register over a whole
+cycle, twelve loads; the ``u_sys`` stages take a constant 1.
 
 .. table:: Reset stages of clk
 
    ==================  =======================================  ==========================  ======================
    stage               resets                                   region (anchor)             input
    ==================  =======================================  ==========================  ======================
-   ``u_sys_west``      SPI registers and request registers      west corridor, at the       1 (after the
-                                                                tables                      synchronizer)
-   ``u_sys_east``      control's status, errors and IRQ;        east corridor, mid-height   1
+   ``u_sys_west``      SPI registers (``CTRL``, ``CFG``,        west corridor, at the       1 (after the
+                       ``IRQ_EN``, ``IRQ_STATUS``), request     tables                      synchronizer)
+                       registers and the armed flag
+   ``u_sys_east``      control's errors and loop figures;       east corridor, mid-height   1
                        output port divider and registers
    ``u_enc_window``    window writer, read pipeline             west corridor, upper S5     ``~CTRL.ENC_RST``
    ``u_enc_cap0`` to   capture registers of strips S0 to S5     each strip's capture        ``~CTRL.ENC_RST``
@@ -660,9 +666,9 @@ synthesis does not merge the copies.
    reset              resets                                                leaves alone
    =================  ====================================================  ==============================
    ``rst_n``          everything                                            nothing
-   ``CTRL.ENC_RST``   window writer and flags, all stages, frame state,     registers, tables, SPI,
-                      output port stream, band store (swept), TDM           ``out_clk`` divider
-                      receiver and the slot handshake
+   ``CTRL.ENC_RST``   window writer and flags, every processing unit,       registers, tables, SPI,
+                      frame state, output port stream, band store           ``out_clk`` divider
+                      (swept), TDM receiver and the slot handshake
    ``CTRL.TDM_RST``   TDM receiver and both ends of the slot handshake      window contents and count,
                                                                             stages, output port
    =================  ====================================================  ==============================

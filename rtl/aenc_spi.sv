@@ -378,29 +378,37 @@ module aenc_spi
   assign tbl_wdata = {table_high_q, req_data_q};
 
   // ---------------------------------------------------------------------------
-  // Read data. The request's address is taken on the read pulse and the
-  // register mux reads it in the next cycle, so that the mux and its sources
-  // across the die have a whole clk cycle and the word from spi_sclk passes
-  // no logic. The word is held a byte ahead of use, so the cycle costs nothing.
+  // Read data. The register index is taken on the read pulse and the mux
+  // reads it in the next cycle, so that the mux and its sources across the
+  // die have a whole clk cycle, and the request word meets only address
+  // decodes within its one-period bound. The word is held a byte ahead of
+  // use, so the cycle costs nothing.
 
-  logic [15:0] rd_addr_q;
+  logic [3:0]  rd_index_q;
+  logic        rd_other_q;
   logic        rd_load_q;
+  logic [15:0] rd_addr;
   logic [31:0] reg_value;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rd_addr_q <= '0;
+      rd_index_q <= '0;
+      rd_other_q <= 1'b0;
       rd_load_q <= 1'b0;
     end else begin
       rd_load_q <= reg_read && !(is_table && stopped);
       if (reg_read) begin
-        rd_addr_q <= req_addr_q;
+        rd_index_q <= req_addr_q[3:0];
+        rd_other_q <= |req_addr_q[15:4];
       end
     end
   end
 
+  // Registers sit at 0x0000 to 0x000C; every other address reads zero
+  assign rd_addr = rd_other_q ? 16'hffff : {12'd0, rd_index_q};
+
   always_comb begin
-    case (rd_addr_q)
+    case (rd_addr)
       ADDR_ID:          reg_value = ID_VALUE;
       ADDR_CAPS:        reg_value = CAPS_VALUE;
       ADDR_CTRL:        reg_value = {26'd0, tdm_rst_q, enc_rst_q, 2'd0, tables_loaded_q, run_q};

@@ -75,6 +75,10 @@ export LEVEL_CTS_TCL = $(LEVEL_DIR)/sclk_skew.tcl
 export AENC_SCLK_DELAY_CELL = sg13g2_dlygate4sd3_1
 export AENC_SCLK_DELAY_CELLS = 3
 
+# make clocks fails above this spread of clk at the registers, slow corner (ns)
+CLOCK_SKEW_CLOCK = clk
+CLOCK_SKEW_LIMIT = 0.20
+
 # Floorplan hooks
 export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/die.tcl
 export FOOTPRINT_TCL = $(LEVEL_DIR)/pads.tcl

@@ -1,26 +1,49 @@
-# Clock insertion delay and skew at the registers of a routed stage, one
-# corner a session: the least, mean and greatest arrival of each clock's
-# active edge, on registers and on macro clock pins apart
+# Clock insertion delay and skew at the registers of a stage, one corner a
+# session: the least, mean and greatest arrival of each clock's active edge,
+# on registers and on macro clock pins apart. A routed stage is read from its
+# DEF and extracted, an earlier one from its database with estimated wires.
 
-foreach name {CORNER_LIBS STAGE_LEFS STAGE_DEF STAGE_SDC REPORT CORNER PLATFORM_DIR} {
+foreach name {CORNER_LIBS STAGE_SDC REPORT CORNER PLATFORM_DIR} {
   if {![info exists ::env($name)] || $::env($name) eq ""} { error "$name is not set" }
 }
-foreach file [concat $::env(CORNER_LIBS) $::env(STAGE_LEFS) [list $::env(STAGE_DEF) $::env(STAGE_SDC)]] {
+set wires [expr {[info exists ::env(STAGE_WIRES)] ? $::env(STAGE_WIRES) : "extraction"}]
+set inputs [concat $::env(CORNER_LIBS) [list $::env(STAGE_SDC)]]
+if {$wires eq "extraction"} {
+  foreach name {STAGE_LEFS STAGE_DEF} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} { error "$name is not set" }
+  }
+  lappend inputs {*}$::env(STAGE_LEFS) $::env(STAGE_DEF)
+} else {
+  if {![info exists ::env(STAGE_DB)] || $::env(STAGE_DB) eq ""} { error "STAGE_DB is not set" }
+  lappend inputs $::env(STAGE_DB)
+}
+foreach file $inputs {
   if {![file readable $file]} { error "cannot read $file" }
 }
 
 foreach lib $::env(CORNER_LIBS) { read_liberty $lib }
-foreach lef $::env(STAGE_LEFS) { read_lef $lef }
-read_def $::env(STAGE_DEF)
+if {$wires eq "extraction"} {
+  foreach lef $::env(STAGE_LEFS) { read_lef $lef }
+  read_def $::env(STAGE_DEF)
+} else {
+  read_db $::env(STAGE_DB)
+}
 set ::clock_tree_built 1
 read_sdc $::env(STAGE_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-set spef [file rootname $::env(REPORT)].spef
-write_spef $spef
-read_spef $spef
+switch $wires {
+  placement { estimate_parasitics -placement }
+  global_routing { estimate_parasitics -global_routing }
+  extraction {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    set spef [file rootname $::env(REPORT)].spef
+    write_spef $spef
+    read_spef $spef
+  }
+  default { error "unknown wires $wires" }
+}
 
 # Arrival of one clock's edge at a clock pin, midway between early and late
 # and counted from the edge's time in the waveform; empty where that clock
