@@ -1,0 +1,128 @@
+=====================
+Resets of clk, work
+=====================
+
+This record follows the reset distribution of release 1.4 from the reset
+table of the last release to the trial layouts of the change. The change is
+in the RTL and the flow (doc/plan.rst, Resets; doc/design_review.rst, R24 to
+R27), but no layout of it has yet closed, so release 1.4 is not made and the
+layouts of release 1.3 (R8, R10) stand.
+
+Reset nets of R10
+=================
+
+``make resets`` (scripts/reset_table.tcl and scripts/slew_report.tcl) on R10's
+final database with the flow's extraction at the slow corner, functional mode.
+The regions are boxes between the macros, taken from their places.
+
+.. table:: Reset nets of clk on R10 (ns)
+
+   ===============================  =====  ==========  =======  =======  =========  =======  ==========  ===========  ========
+   source                           loads  north band  west     south    east bay   east     repeaters,  worst        buffers
+                                                       channel  band                channel  most        recovery     on it
+   ===============================  =====  ==========  =======  =======  =========  =======  ==========  ===========  ========
+   ``u_resets.u_enc_bypass``        3,499  523         94       224      858        1,799    58          +0.437       58
+   ``u_rst_clk.u_bypass``           321    78          13       153      0          77       28          +6.508       28
+   ``u_resets.u_link_bypass``       14     12          2        0        0          0        14          +6.802       14
+   ``u_pad_rst_n``                  2      0           1        1        0          0        9           +8.316       9
+   ===============================  =====  ==========  =======  =======  =========  =======  ==========  ===========  ========
+
+The worst recovery path runs from ``u_resets.enc_q`` to
+``u_window.odd_sample_q[0]`` (and ``addr_q[61]``, equal to 7 ps) through 58
+buffers. Sign-off's maximum-RC extraction reads the same path at +0.104 ns
+(S26), 0.333 ns worse than the flow's. The partition's ``rst_n`` pin is fed
+from the same net through 12 repeaters, +3.043 ns, timed as a setup check
+against the partition's view.
+
+.. table:: Data slews on R10, slow corner
+
+   ==================================  =========================================
+   figure                              R10
+   ==================================  =========================================
+   data nets                           30,779 (778 clock nets left out)
+   above 1.263 ns                      197
+   worst                               2.185 ns (``_14100_``, ``sg13g2_o21ai_1``
+                                       into ``u_spi.addr_q``)
+   ==================================  =========================================
+
+Trials of the change
+====================
+
+Each trial is the chip from synthesis to global route (G) or to the final
+database, on eight or four threads, with the partition's views of R8. Slack is
+the flow's, slow corner, on global-route or extracted parasitics.
+
+.. table:: Trial layouts of the reset stages
+
+   =====  ===========================================  ==============================  ==============================================
+   trial  what changed                                 global route                    worst setup (path)
+   =====  ===========================================  ==============================  ==============================================
+   G1     copies of the synchronizer's second stage    -                               stopped at scan stitching: the first stage
+                                                                                       drove three flip-flops
+   G2     stages after the synchronizer, placed FIRM   -                               stopped at detailed placement: stages under
+          in the corridors                                                             the corridors' partial blockage
+   G3     corridor blockage leaves the stages' cells   passes, 54 edges over after     -0.39 recovery, ``u_enc_window`` to
+          out                                          repair                          ``u_window.even_sample_q[13]``, 50 buffers
+   G4     G3 with reset hubs                           fails, 2,222 over after repair  -
+   G5     G4 with the SPI read index                   fails, 1,093 edges over         -
+   G6     G5, placement density 0.65                   fails, 188% near (720, 1,051)   -
+   G7     G5, no repair at global route, 100           136% near (1,094, 1,267)        -1.35 recovery, ``spi_csn`` to ``u_spi.out_q``
+          congestion passes                                                            (``spi_sclk``); -0.41 path delay
+   G8     G5 without the data slew limit, to the       passes, 1 edge over             route: -3.79 recovery, ``u_link`` to
+          final database                                                               ``u_ctrl.u_sync_error_sync.meta_q``; the ECO
+                                                                                       took out 131 chain buffers
+   G9     G5 without the hubs, to routing              passes                          detailed route left 527 shorts, which the
+                                                                                       shift mode's extraction refused (RCX-0577)
+   =====  ===========================================  ==============================  ==============================================
+
+.. table:: Reset nets of clk on G8 after its ECO (flow's extraction, slow corner, ns)
+
+   ==================  =====  ========================================  ==========  ===========
+   stage               loads  regions (loads)                           repeaters,  worst
+                                                                        most        recovery
+   ==================  =====  ========================================  ==========  ===========
+   ``u_enc_cap0`` to   48     own capture band                          5 to 8      +8.623 to
+   ``u_enc_cap5``      each                                                         +9.011
+   ``u_enc_mask``      612    east channel                              8           +7.596
+   ``u_enc_pack``      868    east channel 791, north band 77           14          +7.236
+   ``u_enc_ctrl``      88     east channel 54, south band 34            9           +7.837
+   ``u_enc_xform``     1,435  east bay 859, east channel 357, north     42          +1.305
+                              band 132, south band 86, other 1
+   ``u_enc_window``    207    north band 156, west channel 44, south    33          +4.083
+                              band 7
+   ``u_enc_quant``     1      the partition's pin                       0           +4.583
+   ``u_link``          14     north band 9, south band 5                15          +6.423
+   ``u_sys_west``      166    south band 163, west channel 3            29          +3.938
+   ``u_sys_east``      159    north band 97, east channel 50, south     46          +0.324
+                              band 12
+   ``u_rst_clk``       15     the stages, all regions                   38          +4.265
+   ==================  =====  ========================================  ==========  ===========
+
+G8's worst recovery path, +0.324 ns, runs from ``u_sys_east`` in the east
+corridor to ``u_outport.out_data_q[0]`` in S2's band through 46 buffers. The
+stages near their loads (capture bands, masking, packer, control) keep 5 to
+14 repeaters and about 7.5 ns of margin; the stages whose units stand in
+several regions still take 29 to 46.
+
+Every trial ran into the same two faults. Global routing crowds the junction of
+the west channel and the west corridor, beside ``u_tables`` (from 1,094 to
+1,210 um east and 1,008 to 1,320 um north). The data slew limit and the reset
+hubs each add repair buffers there, and the junction then overflows. Long
+paths also become daisy chains of repair buffers. In G8 the path from ``u_link``
+(14 loads) to its worst endpoint passes 78 cells over 13 mm, from the west
+corridor to the north band's west end, east to 2,164 um, back, down the
+west corridor, along the south band and round the west channel. Its loads stand
+in five regions, so one net with single loads in three of them still spans
+the die, and the buffers that repair puts on its Steiner tree are legalized up
+to 1,100 um from their places in the crowded rows. The same fault made R10's
+58-buffer reset chain.
+
+Next
+====
+
+* Hubs for every region that holds a load, however few, so that no stage net
+  spans more than its own region and one wire to each hub.
+* A bound on the legalizer's displacement of repair buffers, or room kept for
+  them in the junction beside ``u_tables`` (its corridor blockage and the
+  west channel's height), before the data slew limit goes back in.
+* Judge both at global route, then route and sign off.
