@@ -37,12 +37,9 @@ set_max_capacitance 0.064 [get_pins -of_objects $srams -filter "direction == out
 
 # Slew on clk's tree: 1.0 ns, inside the cells' characterized range (0.019
 # to 2.507 ns, table points at 0.641 and 1.263 ns) and under a tenth of the
-# clk period. Every other net: 1.263 ns, the table point below the top of
-# the tables, so that no delay is read from the tables' last interval. It
-# came only once each region had its own reset stage (doc/plan.rst,
-# Resets): on the single encoder reset net of release 1.2 a data limit strung
-# repeaters across the die (runs/floorplan.rst).
-set_max_transition 1.263 [current_design]
+# clk period. Data nets keep the cells' own limits. A limit of 1.263 ns on
+# them, tried once each region had its own reset stage, made the junction of
+# the west channel and the west corridor unroutable (runs/resets.rst).
 set_max_transition 1.0 -clock_path [get_clocks clk]
 
 # Board drivers and 10 pF loads

@@ -34,9 +34,8 @@ set_case_analysis 1 [get_ports scan_en]
 set srams [get_cells -filter "ref_name =~ RM_IHPSG13_1P_*" *]
 set_max_capacitance 0.064 [get_pins -of_objects $srams -filter "direction == output"]
 
-# Slew: the functional mode's 1.263 ns on every net and 1.0 ns on clk's
-# tree, for the same reasons (constraints/aenc_func.sdc)
-set_max_transition 1.263 [current_design]
+# Slew on clk's tree: the functional mode's 1.0 ns, for the same reason
+# (constraints/aenc_func.sdc)
 set_max_transition 1.0 -clock_path [get_clocks clk]
 
 # Tester drivers and 10 pF loads

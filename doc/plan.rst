@@ -565,8 +565,8 @@ which carries the partition's own insertion delay. ``tdm_bclk`` and
 
 ``spi_mosi`` and ``spi_csn`` arrive 45 ns into the 100 ns ``spi_sclk`` period,
 and in test mode the same shifter registers take ``clk`` through the clock
-mux late enough to need hold cells on those inputs. Three delay cells on the
-mux's ``spi_sclk`` input therefore clock the ``spi_sclk`` tree about 1.9 ns
+mux late enough to need hold cells on those inputs. Four delay cells on the
+mux's ``spi_sclk`` input therefore clock the ``spi_sclk`` tree about 2.5 ns
 later at the slow corner in functional use alone. ``spi_miso`` has 55 ns to
 spare, and the crossings to ``clk`` are bounded without clock latency.
 
@@ -627,12 +627,13 @@ cycle, twelve loads; the ``u_sys`` stages take a constant 1.
    ==================  =======================================  ==========================  ======================
    stage               resets                                   region (anchor)             input
    ==================  =======================================  ==========================  ======================
-   ``u_sys_west``      SPI registers (``CTRL``, ``CFG``,        west corridor, at the       1 (after the
-                       ``IRQ_EN``, ``IRQ_STATUS``), request     tables                      synchronizer)
+   ``u_sys_west``      SPI registers (``CTRL``, ``CFG``,        south band, under the       1 (after the
+                       ``IRQ_EN``, ``IRQ_STATUS``), request     tables' east end            synchronizer)
                        registers and the armed flag
-   ``u_sys_east``      control's errors and loop figures;       east corridor, mid-height   1
-                       output port divider and registers
-   ``u_enc_window``    window writer, read pipeline             west corridor, upper S5     ``~CTRL.ENC_RST``
+   ``u_sys_east``      control's errors and loop figures;       north band, under the       1
+                       output port divider and registers        output buffer's west third
+   ``u_enc_window``    window writer, read pipeline             north band, above the       ``~CTRL.ENC_RST``
+                                                                partition's west end
    ``u_enc_cap0`` to   capture registers of strips S0 to S5     each strip's capture        ``~CTRL.ENC_RST``
    ``u_enc_cap5``                                               region
    ``u_enc_xform``     transform                                bay beside ``u_xstore``     ``~CTRL.ENC_RST``
@@ -641,8 +642,8 @@ cycle, twelve loads; the ``u_sys`` stages take a constant 1.
    ``u_enc_ctrl``      control's engine state                   east corridor, foot         ``~CTRL.ENC_RST``
    ``u_enc_quant``     the partition's ``rst_n``                beside the partition's      ``~CTRL.ENC_RST``
                                                                 pin, west corridor
-   ``u_link``          slot handshake, window and control       west corridor, mid S5       ``~CTRL.TDM_RST &
-                       side; receiver's synchronizer                                        ~CTRL.ENC_RST``
+   ``u_link``          slot handshake, window and control       north band, above the west  ``~CTRL.TDM_RST &
+                       side; receiver's synchronizer            corridor                    ~CTRL.ENC_RST``
    ==================  =======================================  ==========================  ======================
 
 The encoder stages are copies of one register with the same input, so every

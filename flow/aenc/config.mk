@@ -69,11 +69,13 @@ export AENC_UTILIZATION = 52
 export AENC_CELL_AREA ?= 377395
 export MACRO_PLACE_HALO = 20 20
 
-# Three delay cells, about 1.9 ns at the slow corner and 0.7 ns at the fast,
-# ahead of the spi_sclk clock mux in the functional mode (sclk_skew.tcl)
+# Four delay cells, about 2.5 ns at the slow corner and 0.9 ns at the fast,
+# ahead of the spi_sclk clock mux in the functional mode (sclk_skew.tcl).
+# The fourth came with the reset stages: the shift mode's hold cells on
+# spi_mosi left its setup at +0.34 ns with three (runs/resets.rst).
 export LEVEL_CTS_TCL = $(LEVEL_DIR)/sclk_skew.tcl
 export AENC_SCLK_DELAY_CELL = sg13g2_dlygate4sd3_1
-export AENC_SCLK_DELAY_CELLS = 3
+export AENC_SCLK_DELAY_CELLS = 4
 
 # make clocks fails above this spread of clk at the registers, slow corner (ns)
 CLOCK_SKEW_CLOCK = clk
@@ -124,3 +126,13 @@ GDS_FINISH_FILES = $(COMMON_DIR)/fill.sh $(COMMON_DIR)/fill.py
 # Placement: the pads drive and receive the ports, so no port buffers
 export DONT_BUFFER_PORTS = 1
 export PLACE_DENSITY = 0.70
+
+# The ECO mends up to 120 hold endpoints one by one: taking out the repair's
+# repeater chains leaves about 85 shift-mode endpoints under its target
+ECO_HOLD_MOST = 120
+
+# One site of padding on each side of every cell in global placement, which
+# leaves the repairs room in the crowded junction beside u_tables. Without it
+# the data slew limit's repeaters overflowed global routing there
+# (runs/resets.rst).
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1

@@ -97,11 +97,16 @@ if {[$quant_pin xMax] <= $quant_x0 + [plan_dbu 1]} {
   error "the partition's rst_n pin is not on its west or east edge"
 }
 
+# North band stages stand a few rows above the partition's halo, below the
+# capture regions; the south band's stage beside the SPI registers
+lassign [stage_box $plan obuf] obuf_x0 obuf_y0 obuf_x1 obuf_y1
+set north_y [expr {$quant_y1 + $halo + 3 * $row_height}]
+set south_y [expr {($win4_y1 + $tables_y0) / 2}]
 set stages [dict create \
-  u_sys_west   [list $west_x [expr {($tables_y0 + $tables_y1) / 2}]] \
-  u_sys_east   [list $east_x [expr {($quant_y0 + $quant_y1) / 2}]] \
-  u_link       [list $west_x [expr {($win5_y0 + $win5_y1) / 2}]] \
-  u_enc_window [list $west_x [expr {$win5_y0 + 3 * ($win5_y1 - $win5_y0) / 4}]] \
+  u_sys_west   [list [expr {$tables_x0 + 3 * ($tables_x1 - $tables_x0) / 4}] $south_y] \
+  u_sys_east   [list [expr {$obuf_x0 + ($obuf_x1 - $obuf_x0) / 3}] $north_y] \
+  u_link       [list [expr {$quant_x0 - $halo}] $north_y] \
+  u_enc_window [list [expr {$quant_x0 + ($quant_x1 - $quant_x0) / 8}] $north_y] \
   u_enc_quant  [list $quant_stage_x $quant_pin_y] \
   u_enc_ctrl   [list $east_x [expr {($quant_y0 + $band_y0) / 2}]] \
   u_enc_xform  [list [expr {($win4_x1 + $xstore_x0) / 2}] [expr {($xstore_y0 + $xstore_y1) / 2}]] \

@@ -2,9 +2,9 @@
 # registers can stand in several regions (the window's sample registers in
 # the west channel, its writer in the north band), and one repaired net to
 # all of them became a chain of repeaters that wound between the regions.
-# Each reset stage keeps the loads of its own region, and every other
-# region's loads get a buffer of their own at their centre, so each net
-# after this is local or a wire from the stage to one hub.
+# Each reset stage keeps the loads of its own region, and the loads in every
+# other region, however few, get a buffer of their own at their centre, so
+# each net after this is local or a wire from the stage to one hub.
 
 source $::env(AENC_PLAN)
 set block [ord::get_db_block]
@@ -82,7 +82,7 @@ foreach stage [lsort -command {apply {{a b} {string compare [$a getName] [$b get
     dict lappend groups [hub_region $regions $x $y] [list $iterm $x $y]
   }
   dict for {region loads} $groups {
-    if {$region eq $own || [llength $loads] < 2} continue
+    if {$region eq $own} continue
     set pins {}
     set xs 0
     set ys 0

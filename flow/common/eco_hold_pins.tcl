@@ -34,7 +34,10 @@ if {[llength $pins] > $::env(ECO_HOLD_MOST)} {
   error "[llength $pins] endpoints miss hold, more than the ECO mends one by one ($::env(ECO_HOLD_MOST))"
 }
 
+# Each mode's cells take the mode in their names, so that the second mode's
+# pass makes no name that the first one took
 set delay_cell [[ord::get_db] findMaster $::env(ECO_HOLD_CELL)]
+set prefix eco_hold_[file rootname [file tail $::env(MODE_SDC)]]
 set nets {}
 set added {}
 global_route -start_incremental
@@ -43,12 +46,12 @@ foreach name $pins {
   set inst [sta::sta_to_db_inst [$pin instance]]
   set iterm [$inst findITerm [lindex [split $name /] end]]
   set net [$iterm getNet]
-  set cell [odb::dbInst_create $block $delay_cell eco_hold_[llength $added]]
+  set cell [odb::dbInst_create $block $delay_cell ${prefix}_[llength $added]]
   lassign [$inst getLocation] x y
   $cell setLocation $x $y
   $cell setPlacementStatus PLACED
   [$cell findITerm A] connect $net
-  set inner [odb::dbNet_create $block eco_hold_[llength $added]_net]
+  set inner [odb::dbNet_create $block ${prefix}_[llength $added]_net]
   $iterm disconnect
   $iterm connect $inner
   [$cell findITerm X] connect $inner
