@@ -243,7 +243,7 @@ that shows it.
    * - R26
      - low
      - The one-cycle encoder reset from test mode (Test mode) is released by
-       ``test_mode`` through the thirteen bypass muxes of the encoder and
+       ``test_mode`` through the fourteen bypass muxes of the encoder and
        link stages, spread over the die. ``test_mode`` is a constant in both
        timing modes, so nothing times that release, and regions could leave
        the reset a cycle apart on silicon.
@@ -271,6 +271,6 @@ exactly. The chip encodes as specified; a transition window pair, as other
 codecs use, would need a block of look-ahead and is not built.
 
 The one-cycle encoder reset that test mode gives (R26) is released by
-``test_mode`` through thirteen bypass muxes, which no timing mode checks. A
+``test_mode`` through fourteen bypass muxes, which no timing mode checks. A
 tester that uses it should hold ``test_mode`` low for more than one ``clk``
 period; the bench checks the function only.

@@ -620,7 +620,7 @@ own region gets a buffer of its own at the group's centre
 (flow/aenc/reset_hubs.tcl). Every reset net then reaches its loads through a
 buffer tree inside one region, or is a wire from a stage to one such hub.
 The encoder stages' input is ``CTRL.ENC_RST`` from its register over a whole
-cycle, twelve loads; the ``u_sys`` stages take a constant 1.
+cycle, thirteen loads; the ``u_sys`` stages take a constant 1.
 
 .. table:: Reset stages of clk
 
@@ -638,7 +638,9 @@ cycle, twelve loads; the ``u_sys`` stages take a constant 1.
    ``u_enc_cap5``                                               region
    ``u_enc_xform``     transform                                bay beside ``u_xstore``     ``~CTRL.ENC_RST``
    ``u_enc_mask``      masking                                  east channel, west part     ``~CTRL.ENC_RST``
-   ``u_enc_pack``      packer, output port's stop               east channel, east part     ``~CTRL.ENC_RST``
+   ``u_enc_pack``      packer                                   east channel, east part     ``~CTRL.ENC_RST``
+   ``u_enc_port``      output port's stop (the port samples     north band, under the       ``~CTRL.ENC_RST``
+                       the encoder reset as data)               output buffer's east third
    ``u_enc_ctrl``      control's engine state                   east corridor, foot         ``~CTRL.ENC_RST``
    ``u_enc_quant``     the partition's ``rst_n``                beside the partition's      ``~CTRL.ENC_RST``
                                                                 pin, west corridor

@@ -40,6 +40,7 @@ module aenc_core (
   logic enc_mask_rst_n;
   logic enc_quant_rst_n;
   logic enc_pack_rst_n;
+  logic enc_port_rst_n;
   logic enc_ctrl_rst_n;
   logic link_rst_n;
   logic rx_rst_n;
@@ -83,6 +84,7 @@ module aenc_core (
     .enc_mask_rst_n  (enc_mask_rst_n),
     .enc_quant_rst_n (enc_quant_rst_n),
     .enc_pack_rst_n  (enc_pack_rst_n),
+    .enc_port_rst_n  (enc_port_rst_n),
     .enc_ctrl_rst_n  (enc_ctrl_rst_n),
     .link_rst_n      (link_rst_n),
     .rx_rst_n        (rx_rst_n)
@@ -466,7 +468,7 @@ module aenc_core (
   aenc_outport u_outport (
     .clk             (clk),
     .rst_sys_n       (sys_east_rst_n),
-    .rst_n           (enc_pack_rst_n),
+    .rst_n           (enc_port_rst_n),
     .burst_start     (burst_start),
     .burst_half      (burst_half),
     .burst_block     (burst_block),

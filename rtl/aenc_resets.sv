@@ -57,6 +57,7 @@ module aenc_resets (
   output logic       enc_mask_rst_n,
   output logic       enc_quant_rst_n,
   output logic       enc_pack_rst_n,
+  output logic       enc_port_rst_n,
   output logic       enc_ctrl_rst_n,
   output logic       link_rst_n,
   output logic       rx_rst_n
@@ -98,6 +99,8 @@ module aenc_resets (
                               .test_mode(test_mode), .rst_n_out(enc_quant_rst_n));
   aenc_rst_stage u_enc_pack (.clk(clk), .rst_n_in(rst_sys_n), .d(enc_d), .rst_n(rst_n),
                              .test_mode(test_mode), .rst_n_out(enc_pack_rst_n));
+  aenc_rst_stage u_enc_port (.clk(clk), .rst_n_in(rst_sys_n), .d(enc_d), .rst_n(rst_n),
+                             .test_mode(test_mode), .rst_n_out(enc_port_rst_n));
   aenc_rst_stage u_enc_ctrl (.clk(clk), .rst_n_in(rst_sys_n), .d(enc_d), .rst_n(rst_n),
                              .test_mode(test_mode), .rst_n_out(enc_ctrl_rst_n));
 

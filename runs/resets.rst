@@ -3,10 +3,9 @@ Resets of clk, work
 =====================
 
 This record follows the reset distribution of release 1.4 from the reset
-table of the last release to the trial layouts of the change. The change is
-in the RTL and the flow (doc/plan.rst, Resets; doc/design_review.rst, R24 to
-R27), but no layout of it has yet closed, so release 1.4 is not made and the
-layouts of release 1.3 (R8, R10) stand.
+table of the last release through the trial layouts of the change (doc/plan.rst,
+Resets; doc/design_review.rst, R24 to R27) to the layout that closed, G22,
+which release 1.4 takes as R11 (runs/release-1.4.rst).
 
 Reset nets of R10
 =================
@@ -117,12 +116,60 @@ the die, and the buffers that repair puts on its Steiner tree are legalized up
 to 1,100 um from their places in the crowded rows. The same fault made R10's
 58-buffer reset chain.
 
-Next
+Trials after the cause
+======================
+
+.. table:: Trial layouts G10 to G22 (flow's extraction, slow corner, functional mode)
+
+   =====  ================================================  ==========================  ==========================================
+   trial  what changed                                      global route                result
+   =====  ================================================  ==========================  ==========================================
+   G10    G5, legalizer displacement bounded at 200 um      fails                       the legalizer still moved cells 1,091 um
+   G11    G5, one site of placement padding                 passes                      +0.30 recovery, ``u_link`` through 54
+                                                                                        buffers
+   G12    G11, hubs for every region with a load            fails, 185% at (1,210,
+                                                                1,138)
+   G13    G11 with two sites of padding                     passes                      -3.58 recovery (``u_link``), -0.37 path
+   G14    G12, stages of the window, link and ``u_sys``     176 edges over              -0.15 recovery, ``u_enc_ctrl`` through
+          moved out of the corridors into the bands                                     57 buffers
+   G15    G14 without the data slew limit, to the ECO       passes                      route -8.64 (``u_rst_clk`` to
+                                                                                        ``u_enc_quant``); the ECO took out 450
+                                                                                        chain buffers, then left 85 shift-mode
+                                                                                        hold endpoints
+   G16    G15, the ECO mends up to 120                      passes                      +0.336 after the ECO, but 26 shorts: the
+                                                                                        rows that held a FIRM stage were not cut
+                                                                                        under the macros, so Metal1 rails crossed
+                                                                                        four SRAMs
+   G17    G16 with the rows cut, padding 1 and the slew     11 edges over               -
+          limit
+   G18    G16 with the rows cut, no padding, four sclk      passes                      route +1.42; corridors split by the stages
+          delay cells                                                                   (target check fails) and 57.0% placed
+   G19    G18, the partition's stage left free in the       5 edges over                -
+          corridor and put back after global placement;
+          whole corridors; padding 1
+   G20    G19 without padding                               passes                      +0.662, clk: ``u_enc_pack`` to the output
+                                                                                        port, which samples the encoder reset as
+                                                                                        data, 1.1 mm away in S2's band
+   G21    G20 with a stage of its own for the output port   29 edges over               -
+          (``u_enc_port``)
+   G22    G21 at a placement density of 0.71                passes                      +0.842 (path delay), clk +1.21,
+                                                                                        recovery +2.62, spi_sclk +2.96; ECO
+                                                                                        mends no hold endpoint; DRC clean
+   =====  ================================================  ==========================  ==========================================
+
+Four findings came from these. The data slew limit of 1.263 ns does not route
+on this floorplan with any placement tried (G4 to G7, G12, G17), so it is out
+of both modes again. ``cut_rows`` keeps every row that holds a placed cell,
+so the FIRM stages kept their rows under the macros (G16); they now stand
+aside while the rows are cut. The repair's daisy chains still form, and the
+ECO's chain removal mends them on the final layout. And the results turn on
+small changes: G21 and G22 differ only in the placement density.
+
+Open
 ====
 
-* Hubs for every region that holds a load, however few, so that no stage net
-  spans more than its own region and one wire to each hub.
-* A bound on the legalizer's displacement of repair buffers, or room kept for
-  them in the junction beside ``u_tables`` (its corridor blockage and the
-  west channel's height), before the data slew limit goes back in.
-* Judge both at global route, then route and sign off.
+* The data slew limit needs room in the junction of the west channel and
+  the west corridor (the west channel's height, or fewer east-west buses
+  through it) before it can go back in.
+* The repair still strings buffers along long nets, and the legalizer still
+  moves some of them hundreds of micrometres.

@@ -125,14 +125,14 @@ GDS_FINISH_FILES = $(COMMON_DIR)/fill.sh $(COMMON_DIR)/fill.py
 
 # Placement: the pads drive and receive the ports, so no port buffers
 export DONT_BUFFER_PORTS = 1
-export PLACE_DENSITY = 0.70
 
-# The ECO mends up to 120 hold endpoints one by one: taking out the repair's
-# repeater chains leaves about 85 shift-mode endpoints under its target
+# Placement density a little above release 1.3's 0.70: with the reset stages,
+# 0.70 left 29 edges of global routing overflow in the west channel's
+# junction, 0.71 none (runs/resets.rst)
+export PLACE_DENSITY = 0.71
+
+# The ECO mends up to 120 hold endpoints one by one. In one trial of the
+# reset stages, taking out the repair's repeater chains left 85 shift-mode
+# endpoints under its target (runs/resets.rst).
 ECO_HOLD_MOST = 120
 
-# One site of padding on each side of every cell in global placement, which
-# leaves the repairs room in the crowded junction beside u_tables. Without it
-# the data slew limit's repeaters overflowed global routing there
-# (runs/resets.rst).
-export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1

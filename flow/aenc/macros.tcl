@@ -63,10 +63,10 @@ foreach role {win0 win1 win2 win3 win4 win5} {
 
 # Reset stages (doc/plan.rst, Resets), each in the region of the registers
 # that it resets, found by name. Anchors follow from the macros' places: the
-# capture regions, the corridors beside the partition, the bay beside the
-# transform store and the channel under the band store. The stages' flip-flop
-# and bypass mux stand side by side on the nearest row, placed FIRM so that
-# the placer keeps them there.
+# capture regions, the bands above and below the partition, the bay beside
+# the transform store and the channel under the band store. The stages'
+# flip-flop and bypass mux stand side by side on the nearest row, placed FIRM
+# so that the placer keeps them there.
 proc stage_box {plan role} {
   set box [[dict get $plan macros $role] getBBox]
   return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
@@ -108,10 +108,11 @@ set stages [dict create \
   u_link       [list [expr {$quant_x0 - $halo}] $north_y] \
   u_enc_window [list [expr {$quant_x0 + ($quant_x1 - $quant_x0) / 8}] $north_y] \
   u_enc_quant  [list $quant_stage_x $quant_pin_y] \
-  u_enc_ctrl   [list $east_x [expr {($quant_y0 + $band_y0) / 2}]] \
+  u_enc_ctrl   [list [expr {$band_x0 + $band_w / 8}] $channel_y] \
   u_enc_xform  [list [expr {($win4_x1 + $xstore_x0) / 2}] [expr {($xstore_y0 + $xstore_y1) / 2}]] \
   u_enc_mask   [list [expr {$band_x0 + 3 * $band_w / 8}] $channel_y] \
-  u_enc_pack   [list [expr {$band_x0 + 3 * $band_w / 4}] $channel_y]]
+  u_enc_pack   [list [expr {$band_x0 + 3 * $band_w / 4}] $channel_y] \
+  u_enc_port   [list [expr {$obuf_x0 + 2 * ($obuf_x1 - $obuf_x0) / 3}] $north_y]]
 foreach k {0 1 2 3 4 5} {
   set region [$block findRegion capture_win$k]
   if {$region eq "NULL"} { error "no capture region of win$k" }
@@ -128,7 +129,6 @@ proc stage_row {y} {
 }
 
 set placed 0
-set stage_rows {}
 dict for {stage anchor} $stages {
   lassign $anchor x y
   set cells {}
@@ -145,40 +145,29 @@ dict for {stage anchor} $stages {
   set row_box [$row getBBox]
   set site_w [[$row getSite] getWidth]
   set x [expr {[$row_box xMin] + (($x - [$row_box xMin]) / $site_w) * $site_w}]
+  # The partition's stage stands in the west corridor, under its partial
+  # blockage, where the legalizer takes no fixed cell: it is placed but left
+  # free, and reset_hubs.tcl puts it back beside the pin after global placement
+  set status [expr {$stage eq "u_enc_quant" ? "PLACED" : "FIRM"}]
   foreach cell $cells {
     $cell setOrient [$row getOrient]
     $cell setLocation $x [$row_box yMin]
-    $cell setPlacementStatus FIRM
+    $cell setPlacementStatus $status
+    odb::dbStringProperty_create $cell reset_anchor "$x [$row_box yMin]"
     set x [expr {$x + [[$cell getMaster] getWidth]}]
   }
   if {$x > [$row_box xMax]} { error "$stage runs past its row" }
-  lappend stage_rows [list [lindex [[lindex $cells 0] getLocation] 0] [$row_box yMin] $x [$row_box yMax]]
   puts [format "reset stage %-14s at %9.2f %9.2f" $stage [plan_um [lindex $anchor 0]] [plan_um [$row_box yMin]]]
   incr placed
 }
-if {$placed != 15} { error "placed $placed reset stages, expected 15" }
+if {$placed != 16} { error "placed $placed reset stages, expected 16" }
 
 # Corridors keep most of their area for wires, and some for buffers and
-# register stations on the buses that pass the partition. The blockage leaves
-# out the reset stages' own cells, which the legalizer would otherwise count
-# as fixed cells under it, and nothing more.
-proc corridor_blockage {x0 y0 x1 y1} {
-  if {$x1 > $x0 && $y1 > $y0} {
-    create_blockage -region [lmap c [list $x0 $y0 $x1 $y1] {plan_um $c}] -max_density $::env(AENC_CORRIDOR_DENSITY)
-  }
-}
+# register stations on the buses that pass the partition
 foreach corridor [dict get $plan corridors] {
-  lassign $corridor cx0 cy0 cx1 cy1
-  set bottom $cy0
-  foreach gap [lsort -integer -index 1 $stage_rows] {
-    lassign $gap gx0 gy0 gx1 gy1
-    if {$gx1 <= $cx0 || $gx0 >= $cx1 || $gy1 <= $bottom || $gy0 >= $cy1} continue
-    corridor_blockage $cx0 $bottom $cx1 $gy0
-    corridor_blockage $cx0 $gy0 $gx0 $gy1
-    corridor_blockage $gx1 $gy0 $cx1 $gy1
-    set bottom $gy1
-  }
-  corridor_blockage $cx0 $bottom $cx1 $cy1
+  set region {}
+  foreach coordinate $corridor { lappend region [plan_um $coordinate] }
+  create_blockage -region $region -max_density $::env(AENC_CORRIDOR_DENSITY)
 }
 
 # Notch: no wire and no grid on any layer, out to the pad cells, so that the

@@ -42,7 +42,17 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[string match "*u_resets.u_*.u_bypass" $name] && ![string match "*u_rst_rx*" $name]} { lappend stages $inst }
 }
-if {[llength $stages] != 15} { error "found [llength $stages] reset stages, expected 15" }
+if {[llength $stages] != 16} { error "found [llength $stages] reset stages, expected 16" }
+
+# Stages that global placement was free to move go back to their anchors,
+# where the legalizer keeps them as near as it can
+foreach inst [$block getInsts] {
+  if {![string match "*u_resets.u_*" [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+  set anchor [odb::dbStringProperty_find $inst reset_anchor]
+  if {$anchor eq "NULL"} continue
+  $inst setLocation {*}[$anchor getValue]
+  puts "reset stage cell [$inst getName] back at [lmap c [$anchor getValue] {plan_um $c}]"
+}
 
 # Synthesis has already buffered the larger reset nets. Those trees come out
 # first, so that each stage drives its loads directly.

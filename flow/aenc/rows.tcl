@@ -1,11 +1,12 @@
 # No rows under the macros and their halos; the notch has none from the start.
 # cut_rows keeps a row that holds a placed cell, so the reset stages, which
-# the macro step placed FIRM, stand aside while it runs.
+# the macro step placed, stand aside while it runs.
 set block [ord::get_db_block]
 set stages {}
 foreach inst [$block getInsts] {
-  if {[string match "*u_resets.u_*" [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
-    lappend stages [list $inst [$inst getLocation] [$inst getOrient]]
+  set status [$inst getPlacementStatus]
+  if {[string match "*u_resets.u_*" [$inst getName]] && ($status eq "FIRM" || $status eq "PLACED")} {
+    lappend stages [list $inst [$inst getLocation] [$inst getOrient] $status]
     $inst setPlacementStatus NONE
   }
 }
@@ -14,10 +15,10 @@ lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 
 foreach stage $stages {
-  lassign $stage inst location orient
+  lassign $stage inst location orient status
   $inst setOrient $orient
   $inst setLocation {*}$location
-  $inst setPlacementStatus FIRM
+  $inst setPlacementStatus $status
   set box [$inst getBBox]
   set on_row 0
   foreach row [$block getRows] {
