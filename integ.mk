@@ -198,8 +198,8 @@ INTEG_BUS = $(INTEG_DIR)/bus
 
 # Runs of runs/runs.rst whose reports stand in build/signoff; a new
 # sign-off of either level needs its name here
-INTEG_RUN_aenc ?= S18
-INTEG_RUN_quant ?= S17
+INTEG_RUN_aenc ?= S32
+INTEG_RUN_quant ?= S31
 
 define integ_nets_rule
 $(INTEG_BUS)/$(1)_nets.json: $(INTEG_LAYOUT_$(1)) $(INTEG_LAYOUT_quant) $(ROOT)/scripts/net_lengths.py

@@ -2,6 +2,39 @@
 Skew of clk
 =============
 
+Release 1.4: the reset stages on F5
+===================================
+
+``make clocks`` now fails when the registers of ``clk`` spread by more than
+0.20 ns at the slow corner (``CLOCK_SKEW_LIMIT`` in flow/aenc/config.mk), and
+it can read an earlier stage on estimated wires (``CLOCKS_STAGE=cts`` or
+``grt``). It was seen failing on R10's final layout (0.399 ns, exit status 2).
+R11, the layout of release 1.4, spreads them over 0.351 ns at the slow
+corner, so the target is still missed and ``make clocks`` fails on it.
+
+Three trees were tried on the placement of an early trial of the reset
+stages, judged on the tree step's estimates and on a global route of the
+tree step's database.
+
+.. table:: Trials of clk's tree (spread at the registers, slow corner, ns)
+
+   ================================================================================  =========  ============  ======================================================
+   tree                                                                              estimates  global route  result
+   ================================================================================  =========  ============  ======================================================
+   the tree builder's tree, as in R10                                                0.091      0.327         kept
+   with ``-distance_between_buffers 250``                                            -          0.876         981 buffers, 27 levels; setup -2.18 ns at global route
+   delay cells ahead of early branches, placed from a trial global route's arrivals  0.414      0.293         setup fell from +0.957 to +0.106 ns at global route
+   ================================================================================  =========  ============  ======================================================
+
+The bound on the buffers' spans was not kept by the tree builder, whose
+cells still stood up to 676 um apart where rows lie far apart. The balance
+gained 0.034 ns and cost 0.85 ns of setup, because the congested west
+channel reroutes the tree's wires between its rounds: one branch that it
+left alone moved from 2.347 to 2.481 ns. It was dropped. The east region was
+not split into trees of its own. What limits the figure is the same as in
+release 1.2: the east region, which holds most registers, arrives early, and
+the registers behind the west channel late.
+
 Release 1.2: the 3,090 x 2,995 um layout
 ========================================
 

@@ -300,3 +300,36 @@ the mutants row stays in signoff/pending with each survivor's argument and
 proof outcome. Mutant 15 is now caught. Mutants 5, 10, 12, 13 and 22 survive
 with the arguments above. Test mode gives 10 and 22 nothing new, because a low
 ``link_rst_n`` resets the receiver at once in both modes.
+
+Release 1.4
+===========
+
+The reset stages and the SPI read change give a new netlist, so sign-off
+draws a new set of mutants: 24 of the 30 chip-wide mutants are the same
+changes as in S26, six are new. The chip catches 23 of 30 (CI on commit
+b0f1cad and S30) and 18 of 20 control mutants.
+
+.. table:: Chip-wide survivors of release 1.4
+
+   ========  ==========  ===============================================  ==============================================
+   mutant    in S26      change                                           why the bench does not see it
+   ========  ==========  ===============================================  ==============================================
+   5         5           clipped error constant                           proved unable to reach a port (above)
+   10        10          window resync guard stuck at 1                   as in release 1.3 (above)
+   12        12          credit grant stuck at 1                          as in release 1.3 (above)
+   13        13          energy write enable stuck at 1                   as in release 1.3 (above)
+   24        22          ``u_window.u_req_sync.meta_q`` never reset       as in release 1.3 (above)
+   28        27, proved  ``u_cap3.capture_q`` never reset                 a capture register is written by every read
+             equal                                                        before the select passes it on; S26's proof
+                                                                          settled it within sign-off's 20 s, S30's
+                                                                          did not, so it now counts as a survivor
+   29        new         ``rst_n`` stuck at 1 at the test-mode input of   new with the stages: in test mode every stage's
+                         ``u_rst_clk``'s bypass                           own bypass passes ``rst_n`` to the registers,
+                                                                          so only the stages' flip-flops miss the reset,
+                                                                          and each reloads its input on the next edge
+   ========  ==========  ===============================================  ==============================================
+
+Mutant 29 differs at the pins only if ``test_mode`` falls in the same cycle
+that ``rst_n`` rises, which the locked bench does not drive. The count falls
+from 25 to 23 through mutant 28's undecided proof and mutant 29, and the row
+stays in signoff/pending.

@@ -165,6 +165,56 @@ aside while the rows are cut. The repair's daisy chains still form, and the
 ECO's chain removal mends them on the final layout. And the results turn on
 small changes: G21 and G22 differ only in the placement density.
 
+Reset nets of R11
+=================
+
+R11 is G22 as ``make signoff`` rebuilt it from a clean checkout of commit
+b0f1cad (the same DEF, byte for byte). The tables below come from
+``make resets``' scripts with sign-off's own slow-corner parasitics, S26's for
+R10 and S30's for R11 (runs/resets_r10.txt, runs/resets_r11.txt,
+runs/slews.txt).
+
+.. table:: Reset nets of clk, sign-off's parasitics, slow corner (ns)
+
+   =====================  =======  =============================================================  ===============  ================
+   source                 loads    regions (loads)                                                repeaters, most  worst recovery
+   =====================  =======  =============================================================  ===============  ================
+   R10: ``enc_q``         3,499    seven regions                                                  58               +0.125
+   R10: ``u_rst_clk``     321      north band, west channel, south band, east channel             28               +6.389
+   R11: capture stages    48 each  own capture band                                               5 to 7           +8.583 to +9.145
+   R11: ``u_enc_ctrl``    88       east channel 62, south band 26                                 7                +8.154
+   R11: ``u_enc_mask``    612      east channel 604, north band 8                                 35               +4.021
+   R11: ``u_enc_pack``    868      east channel 801, north band 67                                38               +3.469
+   R11: ``u_enc_xform``   1,435    east bay 859, east channel 347, north band 145, south band 84  35               +2.928
+   R11: ``u_enc_window``  207      north band 161, west channel 46                                35               +4.075
+   R11: ``u_enc_quant``   1        the partition's pin                                            0                +4.626
+   R11: ``u_link``        14       north band 12, west channel 2                                  15               +8.217
+   R11: ``u_sys_west``    166      south band 162, west channel 3, north band 1                   40               +2.258
+   R11: ``u_sys_east``    159      east channel 81, north band 64, south band 14                  33               +4.094
+   R11: ``u_rst_clk``     16       the stages, every region                                       36               +4.736
+   =====================  =======  =============================================================  ===============  ================
+
+R11's worst recovery path runs from ``u_sys_west`` to
+``u_spi.u_req_sync.sync_q`` at +2.258 ns, against +0.125 ns (+0.104 ns in
+S26's own report) from R10's single encoder reset. The stages of the capture
+bands and of control reach their loads through 5 to 7 repeaters. The larger
+nets still take 33 to 40: inside one region the repair builds chains rather
+than trees, and the wires to the hubs cross the regions in between, so the
+plan's aim that no reset net crosses a region through a repeater chain is
+not met.
+
+.. table:: Data slews, sign-off's parasitics, slow corner
+
+   ========================  ==========  ==========
+   figure                    R10 (S26)   R11 (S30)
+   ========================  ==========  ==========
+   data nets above 1.263 ns  375         254
+   worst data slew           2.437 ns    2.328 ns
+   ========================  ==========  ==========
+
+No data limit is in the constraints, so these nets keep the cells' own
+limits, which sign-off's electrical check passes.
+
 Open
 ====
 

@@ -47,8 +47,14 @@ the run records of S26 and S28.
                                        ``u_window.addr_q[61]`` at +0.104 ns through  aenc_window.sv
                                        about 70 repair buffers from the south
                                        corridor to the north band
-   register read address taken on the  worst data path of S26 and S28:               aenc_spi.sv
+   register read index taken on the    worst data path of S26 and S28:               aenc_spi.sv
    read pulse, read mux in the next    ``u_spi.req_addr_q[11]`` to
    cycle                               ``u_spi.rd_hold_q[20]`` at +0.200 ns, a
                                        one-period bound across the read mux
+   a stage of its own for the output   trial G20 (runs/resets.rst): the clk group's  aenc_resets.sv,
+   port, which samples the encoder     worst path, +0.662 ns, ran from the packer's  aenc_core.sv
+   reset as data                       stage to ``u_outport.shift_q[59]`` 1.1 mm
+                                       away
    ==================================  ============================================  ==========================
+
+The RTL bench passed all six runs after each of these changes (tb/run_bench.sh).

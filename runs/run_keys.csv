@@ -13,3 +13,6 @@ S25,quant,2d87864,layout,R8
 S25,quant,2d87864,report.json,ecfdbf1570bb509a31e042c5fb76bcfa94bcb4b87ace55788070047362c9235f
 S26,aenc,2d87864,layout,R10
 S26,aenc,2d87864,report.json,f1aca0858d9144546a46003134e83dc90626e069e55f35f28925f23f87b2aa3a
+R11,aenc,b0f1cad,place.def,8d7eb36cbc1c1e5ca68cbdcab6699f7ca08972242570c4b601a7b0e3bcdb05ef
+R11,aenc,b0f1cad,final.def,4165db17dccc9e2b73dc292c03ab72a167dc1a5e12946d2c9a279c5bf48708e0
+R11,aenc,b0f1cad,final.gds,01426a9a8a53ed69338cb7ec788d83efdba34d406ed78f9840fd184657a3ace1
