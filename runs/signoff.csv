@@ -4,14 +4,14 @@ aenc,bench_turnaround_cycles,8
 aenc,cell_area_um2,504971
 aenc,core_area_um2,4.02476e+06
 aenc,die_area_um2,9.25455e+06
-aenc,excepted_endpoints,596
+aenc,excepted_endpoints,572
 aenc,exceptions,19
-aenc,hold_slack_ns,0.042275
+aenc,hold_slack_ns,0.112928
 aenc,max_delays_ns,11.764
 aenc,multicycles,5
 aenc,period_ns,11.764
 aenc,power_mw,25.006
-aenc,setup_slack_ns,0.103571
+aenc,setup_slack_ns,0.610675
 aenc,synth_cells,23463
 aenc,timed_endpoints,27617
 aenc,wire_length_um,2.81837e+06

@@ -179,6 +179,7 @@ NOT_BUSES = {
     "scan_in": "scan chains, timed in the shift mode",
     "quant_scan_out": "scan chains, timed in the shift mode",
     "xs_wmask": "a constant of the transform, tied at the store's pins",
+    "enc_cap_rst_n": "the capture registers' reset stages, each placed in its own band (runs/resets.rst)",
 }
 
 
