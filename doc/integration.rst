@@ -15,9 +15,9 @@ the quantizer's loop in the bus plan.
 Figures of the current layout
 =============================
 
-Every figure in this table comes from the layouts of releases 1.2 and 1.3
-(chip R10, partition R8), which runs S18, S22, S26 and S28 (chip) and S17,
-S21, S25 and S27 (partition) judged. The bond list and the bus plan are generated from the layout by
+Every figure in this table comes from the layouts of release 1.4 (chip R11,
+partition R8), which runs S30 and S32 (chip) and S29 and S31 (partition)
+judged. The bond list and the bus plan are generated from the layout by
 ``make handoff``, so their figures follow it by themselves.
 
 .. table:: Layout figures
@@ -25,25 +25,25 @@ S21, S25 and S27 (partition) judged. The bond list and the bus plan are generate
    ===================================  ===================================  ======
    figure                               value                                run
    ===================================  ===================================  ======
-   die                                  3,090 x 2,995 um                     S22
-   core                                 2,414.40 x 2,317.14 um at            R10
+   die                                  3,090 x 2,995 um                     S30
+   core                                 2,414.40 x 2,317.14 um at            R11
                                         (337.92, 340.20) um (sign-off's box
                                         of the rows 2,414.40 x 1,666.98 um,
-                                        S22)
-   pad site pitch                       153.125 um north and south,          S22
+                                        S30)
+   pad site pitch                       153.125 um north and south,          S30
                                         147.188 um west and east
-   notch (south-east corner of the      434.88 x 434.70 um, from x =         S22
+   notch (south-east corner of the      434.88 x 434.70 um, from x =         S30
    core, kept free)                     2,317.44 to 2,752.32 um and y =
                                         340.20 to 774.90 um
-   partition outline                    665.28 x 895.86 um                   S21
-   setup slack, slow corner             +0.104 ns (chip), +1.378 ns          S22, S21
+   partition outline                    665.28 x 895.86 um                   S29
+   setup slack, slow corner             +0.611 ns (chip), +1.378 ns          S30, S29
                                         (partition)
-   hold slack, fast corner              +0.042 ns (chip), +0.133 ns          S22, S21
+   hold slack, fast corner              +0.113 ns (chip), +0.133 ns          S30, S29
                                         (partition)
-   power, workload                      25.0 mW, of which 3.5 mW in the      S22, S21
-                                        pads and 4.3 mW in the partition
-   static IR drop                       0.340% (chip), 0.035% (partition)    S22, S21
-   scan chains                          1,710, 1,710, 1,710 and 1,709        R10
+   power, workload                      24.9 mW, of which 4.3 mW in the      S30, S29
+                                        partition
+   static IR drop                       0.349% (chip), 0.035% (partition)    S30, S29
+   scan chains                          1,715, 1,715, 1,715 and 1,714        R11
                                         flip-flops
    ===================================  ===================================  ======
 
@@ -100,7 +100,7 @@ Clocks
    clock         nominal        limits
    ============  =============  ========================================================
    ``clk``       85 MHz         at least 80.3 MHz for the throughput and at most
-                 (11.764 ns)    85.7 MHz for timing at the slow corner (S22)
+                 (11.764 ns)    89.6 MHz for timing at the slow corner (S30)
    ``tdm_bclk``  12.288 MHz     256 bit clocks a frame, asynchronous to ``clk``, at
                                 most 13.0 MHz with ``clk`` at 85 MHz
    ``spi_sclk``  up to 10 MHz   mode 0, runs only during a transfer
@@ -117,7 +117,7 @@ quantizer further behind with each block, until the transform is still busy
 when the next block is ready. That sets ``ERR.OVERRUN`` and drops the block.
 For the same reason ``tdm_bclk`` may rise to at most
 85 MHz x 65,536 / 428,032 = 13.0 MHz. The upper limit on ``clk`` is
-the period less the worst setup slack (11.764 - 0.104 ns). The constraints
+the period less the worst setup slack (11.764 - 0.611 ns). The constraints
 allow 0.35 ns of setup and 0.05 ns of hold uncertainty on every clock for jitter
 and skew.
 
@@ -163,10 +163,10 @@ the same worst channel-block as the RTL. Every run so far agrees.
    design simulated                            run          turnaround      worst channel-
                                                             (cycles)        block (cycles)
    ==========================================  ===========  ==============  ===============
-   RTL                                         S22 bench    8               13,376
-   chip's routed netlist, partition's RTL      S22 gatesim  8               13,376
-   partition's routed netlist, chip's RTL      S21 gatesim  8               13,376
-   both routed netlists (layouts of S22, S21)  turnaround   8               13,376
+   RTL                                         S30 bench    8               13,376
+   chip's routed netlist, partition's RTL      S30 gatesim  8               13,376
+   partition's routed netlist, chip's RTL      S29 gatesim  8               13,376
+   both routed netlists (layouts of S30, S29)  turnaround   8               13,376
    ==========================================  ===========  ==============  ===============
 
 The plan allows at most 8 cycles of turnaround and 14,166 cycles a
@@ -181,7 +181,7 @@ registers change only in the ``clk`` cycle after ``out_clk`` rises, so
 least 23.5 ns before each rising edge of ``out_clk`` and are held to that
 edge. The receiver samples on the rising edge. This budget was timed from the
 ``out_clk`` pin to the data pins with 10 pF on every output, and passes at all
-three corners (S22). Both ``out_clk`` and the data leave through the same pad
+three corners (S30). Both ``out_clk`` and the data leave through the same pad
 type into the same load, so a difference in board trace delay between them
 adds to or takes from this margin.
 
@@ -204,11 +204,11 @@ none ends on the first stage of a synchronizer.
    ==============================  ===============================================
    item                            value
    ==============================  ===============================================
-   chains                          4, of 1,710, 1,710, 1,710 and 1,709 flip-flops
-                                   (6,839 in all, R10)
+   chains                          4, of 1,715, 1,715, 1,715 and 1,714 flip-flops
+                                   (6,859 in all, R11)
    shift clock                     ``clk`` at 20 MHz (50 ns)
    tester budget on scan pins      20% of the shift period at each pin
-   one full load or unload         1,710 shifts, 85.5 us
+   one full load or unload         1,715 shifts, 85.75 us
    ==============================  ===============================================
 
 ``make scan-shift`` flushes every chain of the routed netlists and checks
@@ -229,17 +229,17 @@ IR drop
 
 Static drop is budgeted at 3% of each supply rail in all, shared as 2% at the
 chip level and 1% inside the partition, since the two drops add for the
-partition's cells. Sign-off found 0.340% (4.08 mV) on VDD at the chip level at
-the workload's 25.0 mW (S22) and 0.035% (0.42 mV) inside the partition (S21). A
+partition's cells. Sign-off found 0.349% (4.19 mV) on VDD at the chip level at
+the workload's 24.9 mW (S30) and 0.035% (0.42 mV) inside the partition (S29). A
 later die that adds blocks on the same supply pads has to keep its own drop
 at the chip level within the 2% share.
 
 Known misses and weaknesses
 ===========================
 
-The partition is signed off (S27 from a clean checkout, S25 at release). The
-chip is not: its whole run S28 ends SIGNOFF OPEN and its release run S26
-SIGNOFF FAIL, on the three items below, each a row in signoff/pending.
+The partition is signed off (S29 from a clean checkout, S31 at release). The
+chip is not: its release run S32 ends SIGNOFF FAIL on the first three items
+below, each a row in signoff/pending.
 ``make handoff`` therefore builds the views and reports the chip's verdict as
 not passed.
 
@@ -248,11 +248,13 @@ not passed.
    ===================================  ===========================================================
    item                                 reason
    ===================================  ===========================================================
-   mutants at the chip                  25 of 30 caught against a bar of 26 (S26). One survivor
+   mutants at the chip                  23 of 30 caught against a bar of 26 (S30). One survivor
                                         is proved unable to reach a port, two are caught by the
                                         bench's unit port rules on the RTL but not in sign-off's
-                                        flattened netlist, and two need resets that the pins
-                                        cannot give (runs/mutants.rst).
+                                        flattened netlist, two need resets that the pins cannot
+                                        give, one was proved equal in release 1.3 and one needs
+                                        ``test_mode`` to fall as ``rst_n`` rises
+                                        (runs/mutants.rst).
    rtl check, ``u_mask.steady_q``       The check pairs the flags of this unpacked array by their
                                         bit in a flattened vector, element 0 at the top, and so
                                         reports 57 registers as different. Paired by element
@@ -262,17 +264,20 @@ not passed.
    routing check on the bond pads       The check counts the bond pads' TopMetal2 pins as signal
                                         wiring above Metal5. No signal wire lies above Metal5.
                                         This is a fault of the check.
-   clock skew                           The tree of ``clk`` spreads 0.399 ns over its registers
-                                        at the slow corner (``make clocks``, layout R10), against
-                                        the 0.20 ns aimed for. The east region, with 72% of the
-                                        registers, spreads 0.338 ns and arrives early
+   clock skew                           The tree of ``clk`` spreads 0.351 ns over its registers
+                                        at the slow corner (``make clocks``, layout R11), against
+                                        the 0.20 ns aimed for; the east region arrives early
                                         (runs/clocks.rst). Timing passes with it at every corner.
-   setup margin                         +0.104 ns at the slow corner (S26), on the recovery of
-                                        the window's registers from the encoder reset. ``clk``
-                                        above 85.7 MHz is not timed.
-   bench run time                       The six bench runs took 39.8 s of processor time in
-                                        sign-off's bench check in S26 and 47.0 s in S28, so
-                                        the 40 s aim is not reliably met.
+   data slews                           No data limit below the cells' own: 254 data nets exceed
+                                        1.263 ns at the slow corner, up to 2.328 ns (S30's
+                                        parasitics, runs/slews.txt), since a limit of 1.263 ns
+                                        did not route.
+   test-mode encoder reset              The one-cycle encoder reset that test mode gives is
+                                        released through fourteen bypass muxes, which no timing
+                                        mode checks. Hold ``test_mode`` low for more than one
+                                        ``clk`` period.
+   bench run time                       The six bench runs took 47.5 s of processor time in
+                                        sign-off's bench check in S30, against the 40 s aim.
    short blocks                         A short block's aliasing does not cancel against the long
                                         blocks beside it, so a decoder cannot rebuild the samples
                                         around a switch exactly. The chip encodes as specified.
@@ -286,27 +291,27 @@ layouts and outputs, then checks every view against the run that it comes
 from and writes ``manifest.txt`` beside them with each file's sha256. The run
 names default in integ.mk (``INTEG_RUN_aenc``, ``INTEG_RUN_quant``) to those
 of ``make signoff`` and are given on make's command line for other runs; the
-current views come from S22 and S21.
+current views come from the release runs S32 and S31.
 
 .. table:: Views
 
    ==================================  ===========================================  ==========  =====================================
    file                                use                                          run         checked against the run
    ==================================  ===========================================  ==========  =====================================
-   ``gds/aenc_chip.gds``               the chip for the mask shop, with seal ring   S22         hash of the judged GDS, top cell,
+   ``gds/aenc_chip.gds``               the chip for the mask shop, with seal ring   S32         hash of the judged GDS, top cell,
                                        and fill                                                 extent, seal ring, fill on every
                                                                                                 layer with a density rule
-   ``gds/aenc_quant.gds``              the partition's layout, for a later die      S21         hash, top cell, extent, its own fill
-   ``lef/aenc_chip.lef``               the chip as a block of a later die           S22 (DEF)   size and pins of the judged DEF
-   ``lef/aenc_quant.lef``              the partition's abstract                     S22, S21    hash of the LEF that S22 read, size
-                                                                                                and pins of S21's layout
-   ``lib/aenc_quant_CORNER.lib``       the partition's timing at each corner        S22         hash, voltage and temperature of
+   ``gds/aenc_quant.gds``              the partition's layout, for a later die      S31         hash, top cell, extent, its own fill
+   ``lef/aenc_chip.lef``               the chip as a block of a later die           S32 (DEF)   size and pins of the judged DEF
+   ``lef/aenc_quant.lef``              the partition's abstract                     S32, S31    hash of the LEF that S32 read, size
+                                                                                                and pins of S31's layout
+   ``lib/aenc_quant_CORNER.lib``       the partition's timing at each corner        S32         hash, voltage and temperature of
                                                                                                 the corner, pins of the LEF
-   ``verilog/aenc_chip.v``,            final netlists without and with supply       S22, S21    ports against the layout's pins,
+   ``verilog/aenc_chip.v``,            final netlists without and with supply       S32, S31    ports against the layout's pins,
    ``verilog/aenc_quant.v``            ports (``_pg.v``)                                        every instance in the judged DEF
-   ``spef/TOP_CORNER.spef``            parasitics of each level at each corner      S22, S21    design name, total wire capacitance
+   ``spef/TOP_CORNER.spef``            parasitics of each level at each corner      S32, S31    design name, total wire capacitance
                                                                                                 of the run's extraction
-   ``sdc/TOP_MODE.sdc``                constraints of each level in the             S22, S21    hash of the SDC that the run read
+   ``sdc/TOP_MODE.sdc``                constraints of each level in the             S32, S31    hash of the SDC that the run read
                                        ``func`` and ``shift`` modes
    ``doc/bond_list.rst``,              bond list and pad order, for the package     generated   equal to the committed copy
    ``doc/bond_list.csv``

@@ -16,3 +16,5 @@ S26,aenc,2d87864,report.json,f1aca0858d9144546a46003134e83dc90626e069e55f35f2892
 R11,aenc,b0f1cad,place.def,8d7eb36cbc1c1e5ca68cbdcab6699f7ca08972242570c4b601a7b0e3bcdb05ef
 R11,aenc,b0f1cad,final.def,4165db17dccc9e2b73dc292c03ab72a167dc1a5e12946d2c9a279c5bf48708e0
 R11,aenc,b0f1cad,final.gds,01426a9a8a53ed69338cb7ec788d83efdba34d406ed78f9840fd184657a3ace1
+S32,aenc,b0f1cad,layout,R11
+S32,aenc,b0f1cad,report.json,9b1cfae78d7790383a36a13e0d9c704ae902da74dcbc3539c910e8a85884ff1a

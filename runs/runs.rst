@@ -111,6 +111,18 @@ run's record is the section named in the last column.
                   of 2966b9d: PASS
    S28     aenc   make signoff from a clean checkout   +0.104     0       +0.042 (fast)    -         0    -         release-1.3.rst
                   of 2966b9d: OPEN on the three rows
+   G1-G22  aenc   trials of the reset stages to the    -          -       -                -         -    -         resets.rst
+                  ECO (runs/resets.rst)
+   R11     aenc   G22: reset stages, hubs, SPI read    +0.842     0       +0.189 / +0.121  0         0    72.1%     release-1.4.rst
+                  index, port stage, density 0.71
+   S29     quant  make signoff from a clean checkout   +1.378     0       +0.133 (fast)    -         0    -         release-1.4.rst
+                  of b0f1cad: PASS
+   S30     aenc   make signoff from a clean checkout   +0.611     0       +0.113 (fast)    -         0    -         release-1.4.rst
+                  of b0f1cad: FAIL on the record only
+   S31     quant  --release run of R8 at f65d2c5:      +1.378     0       +0.133 (fast)    -         0    -         release-1.4.rst
+                  PASS
+   S32     aenc   --release run of R11 at f65d2c5:     +0.611     0       +0.113 (fast)    -         0    -         release-1.4.rst
+                  FAIL on the three rows only
    ======  =====  ===================================  =========  ======  ===============  ========  ===  ========  ====================
 
 Utilization is of the rows open to cells (P and R runs) or of the core (S
