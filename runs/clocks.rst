@@ -100,8 +100,8 @@ Release 1.1: the 3,050 um layout
 ================================
 
 The tree of ``clk`` spreads its registers' arrival over 0.432 ns at the slow
-corner on the chip's final layout of run R7 (runs/clocks.txt, ``make
-clocks``), against 0.141 ns on the 3,110 um layout of run R2. Sign-off's own
+corner on the chip's final layout of run R7 (``make clocks``, kept in
+runs/clocks.txt at release 1.1), against 0.141 ns on the 3,110 um layout of run R2. Sign-off's own
 figure for the same layout (clock_skew_ns in S7) is 0.477 ns, counted its
 own way over every mode and corner, so the project quotes 0.432 ns with its
 run. The tree step's command, the cluster size of 8, the wire settings and
@@ -114,7 +114,7 @@ Method
 Both final layouts were read again in OpenSTA at the slow corner, with the
 SPEF that ``make clocks`` had extracted, and each register's arrival was
 taken as in flow/common/clock_report.tcl (the midpoint of early and late).
-Both replays give exactly the figures of runs/clocks.txt. Each register was
+Both replays give exactly the figures that runs/clocks.txt then held. Each register was
 then traced back through its clock cells to the tree's top-level branches,
 and the arrivals were grouped by branch, module and location. The tree step's
 own database (``cts.def``, placement estimates) was read the same way. These
