@@ -617,8 +617,10 @@ finds it by name). A unit's registers can stand in several regions, such as
 the window's sample registers in the west channel and its writer in the north
 band, so before the first repair each group of a stage's loads outside its
 own region gets a buffer of its own at the group's centre
-(flow/aenc/reset_hubs.tcl). Every reset net then reaches its loads through a
-buffer tree inside one region, or is a wire from a stage to one such hub.
+(flow/aenc/reset_hubs.tcl). The partition's stage stands in the west
+corridor, whose partial blockage takes no fixed cell, so it is placed but
+left free, and the hubs' step puts it back beside the pin after global
+placement.
 The encoder stages' input is ``CTRL.ENC_RST`` from its register over a whole
 cycle, thirteen loads; the ``u_sys`` stages take a constant 1.
 
@@ -641,7 +643,7 @@ cycle, thirteen loads; the ``u_sys`` stages take a constant 1.
    ``u_enc_pack``      packer                                   east channel, east part     ``~CTRL.ENC_RST``
    ``u_enc_port``      output port's stop (the port samples     north band, under the       ``~CTRL.ENC_RST``
                        the encoder reset as data)               output buffer's east third
-   ``u_enc_ctrl``      control's engine state                   east corridor, foot         ``~CTRL.ENC_RST``
+   ``u_enc_ctrl``      control's engine state                   east channel, west end      ``~CTRL.ENC_RST``
    ``u_enc_quant``     the partition's ``rst_n``                beside the partition's      ``~CTRL.ENC_RST``
                                                                 pin, west corridor
    ``u_link``          slot handshake, window and control       north band, above the west  ``~CTRL.TDM_RST &
