@@ -851,8 +851,8 @@ placement estimates but spread by 0.6 ns on the global routes, and its hub
 crowded the corner where the west channel meets the west corridor, so that
 global routing overflowed there. The target is a spread of arrival over
 ``clk``'s registers of at most 0.20 ns at the slow corner by the project's
-clock report; runs/clocks.rst gives what the routed tree reaches and what
-limits it.
+clock report, which fails above it (``make clocks``); runs/clocks.rst gives
+what the routed tree reaches and what limits it.
 
 Power
 =====
