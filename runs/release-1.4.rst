@@ -148,7 +148,9 @@ The bench took 47.5 s of processor time in S30 and 42.3 s in S32.
 
 CI (.ci/run, ``make test``) passed from a clean clone of commit b0f1cad with
 an empty HOME: 12 of 12 steps in 2,640 s, with ``make signoff`` running
-beside it. ``make handoff`` from S32 and S31 builds the hand-off views,
+beside it, and again from a clean clone of commit 14e1f19, whose later
+commits up to the tag change only records and documents: 12 of 12 in
+2,198 s. ``make handoff`` from S32 and S31 builds the hand-off views,
 each checked against its run (runs/handoff.txt), and ``make turnaround``
 measures 8 cycles and 13,376 cycles on both routed netlists.
 
