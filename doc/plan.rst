@@ -4,8 +4,8 @@ thrips-aenc: the plan
 
 thrips-aenc encodes 32 channels of 24-bit, 48 kHz audio into 32 independent
 streams of 192 kbit/s. Samples arrive on four TDM lines. Each channel is cut
-into blocks of 256 new samples, transformed by a 512-point MDCT (or two
-256-point MDCTs when the block holds a transient), given a masking threshold
+into blocks of 256 new samples, transformed by a 512-point MDCT (or the block-switched
+pair of 256-point transforms when the block holds a transient), given a masking threshold
 for each of 49 bands, quantized by a rate loop nested in a distortion loop, and
 packed into six-block frames. An 8-pin output port streams the frames out. One
 85 MHz clock runs everything apart from the TDM and SPI front ends. The
@@ -191,13 +191,31 @@ into 256 values:
 
 and forms ``z[n] = (v[2n], v[255 - 2n])`` for ``n = 0..127``.
 
-A short block splits the windowed samples into halves ``y_h[n] = xw[256h + n]``
-(``h`` = 0, 1, ``n = 0..255``) and folds each into 128 values:
+A short block is the block-switched pair of the AC-3 standard (ATSC A/52,
+transform section, block switching). With
 
-* ``v_h[n] = (-y_h[191 - n] - y_h[192 + n]) >> 2`` for ``n = 0..63``
-* ``v_h[n] = (y_h[n - 64] - y_h[191 - n]) >> 2`` for ``n = 64..127``
+``X[k] = (1/N) sum of x[n] cos(2 pi (2n + 1)(2k + 1) / 4N + pi (2k + 1)(1 + a) / 4)``
 
-with ``z_h[n] = (v_h[2n], v_h[127 - 2n])`` for ``n = 0..63``.
+the long block is ``a = 0`` over ``N = 512`` windowed samples, and the short
+block transforms each half (``N = 256``) with ``a = -1`` for the first and
+``a = +1`` for the second. Both use the long block's window, so no transition
+window and no look-ahead are needed. The two phases give each half the same
+time-domain aliasing as the long transform has in that half, so the aliasing
+cancels against any neighbour, long or short, and a decoder that inverts each
+transform and overlaps the halves as for a long block gets the samples back
+(Princen and Bradley's condition holds for the window). With the halves
+``y_h[n] = xw[256h + n]`` (``h`` = 0, 1, ``n = 0..255``) the short fold is:
+
+* ``v_0[n] = (y_0[n] - y_0[255 - n]) >> 2`` for ``n = 0..127``
+* ``v_1[n] = (-y_1[127 - n] - y_1[128 + n]) >> 2`` for ``n = 0..127``
+
+with ``z_h[n] = (v_h[2n], v_h[127 - 2n])`` for ``n = 0..63``. These are the
+long fold's values in another order (``v_0[n] = v[128 + n]`` and
+``v_1[n] = v[n]``), so a short block reads the same sample pairs as a long
+one. Each value is still one windowed sample plus or minus another.
+
+Release 1.4 and earlier folded each half as a 256-point MDCT (``a = 0`` on
+each half), whose aliasing does not cancel across a long/short switch.
 
 The shift by two keeps every later value inside 24 bits: the fold gives at most
 2^22 per component, so a complex value is at most 2^22.5 in magnitude, and no
