@@ -131,6 +131,7 @@ module aenc_xform (
   logic        keep_pair_d;
   logic        keep_zn_im_d;
   logic        keep_zn_re_d;
+  logic        fold_high_d;
   logic        keep_real_d;
   logic        keep_top_d;
   logic        keep_bottom_d;
@@ -154,6 +155,7 @@ module aenc_xform (
   logic        keep_pair_q;
   logic        keep_zn_im_q;
   logic        keep_zn_re_q;
+  logic        fold_high_q;
   logic        keep_real_q;
   logic        keep_top_q;
   logic        keep_bottom_q;
@@ -225,14 +227,18 @@ module aenc_xform (
     return reversed;
   endfunction
 
-  // Window pass: pair k of group k/4 in the order a, b, c, d; returns {new slot, pair}
+  // Window pass: pair k of group k/4 in the order a, b, c, d; returns {new slot, pair}.
+  // A short half reads the long fold's pairs of its half: a, b, c, d are pairs
+  // 63-g, 64+g, 127-g, g in the first half and 127-g, g, 63-g, 64+g in the second.
   function automatic logic [7:0] window_pair(input logic [7:0] k, input logic is_short);
     logic [5:0] group;
     logic [1:0] role;
+    logic [1:0] quarter;
     group = k[7:2];
     role = k[1:0];
+    quarter = role + (group[5] ? 2'd3 : 2'd1);
     if (is_short)
-      return {group[5], role[1], role[0], role[0] ? group[4:0] : ~group[4:0]};
+      return {group[5], quarter, role[0] ? group[4:0] : ~group[4:0]};
     return {role[1], role[0], role[0] ? group : ~group};
   endfunction
 
@@ -274,12 +280,14 @@ module aenc_xform (
     return odd ? word[31:0] : word[63:32];
   endfunction
 
-  // (plus - minus) / 4, or (-plus - minus) / 4
+  // (plus - minus) / 4, with plus negated or minus added on request
   function automatic logic [23:0] fold_sum(input logic [23:0] plus, input logic [23:0] minus,
-                                           input logic negate);
+                                           input logic negate, input logic add);
     logic signed [25:0] first;
+    logic signed [25:0] second;
     first = negate ? -26'(signed'(plus)) : 26'(signed'(plus));
-    return 24'((first - 26'(signed'(minus))) >>> 2);
+    second = add ? 26'(signed'(minus)) : -26'(signed'(minus));
+    return 24'((first + second) >>> 2);
   endfunction
 
   // (left + right) / 2, or (left - right) / 2
@@ -561,6 +569,7 @@ module aenc_xform (
     keep_pair_d = 1'b0;
     keep_zn_im_d = 1'b0;
     keep_zn_re_d = 1'b0;
+    fold_high_d = 1'b0;
     keep_real_d = 1'b0;
     keep_top_d = 1'b0;
     keep_bottom_d = 1'b0;
@@ -594,6 +603,7 @@ module aenc_xform (
           keep_pair_d = !back7[0];
           keep_zn_im_d = back7[1:0] == 2'd1;
           keep_zn_re_d = back7[1:0] == 2'd3;
+          fold_high_d = short_q && back7[7];
         end
       end
 
@@ -667,6 +677,7 @@ module aenc_xform (
       keep_pair_q <= 1'b0;
       keep_zn_im_q <= 1'b0;
       keep_zn_re_q <= 1'b0;
+      fold_high_q <= 1'b0;
       keep_real_q <= 1'b0;
       keep_top_q <= 1'b0;
       keep_bottom_q <= 1'b0;
@@ -692,6 +703,7 @@ module aenc_xform (
       keep_pair_q <= keep_pair_d;
       keep_zn_im_q <= keep_zn_im_d;
       keep_zn_re_q <= keep_zn_re_d;
+      fold_high_q <= fold_high_d;
       keep_real_q <= keep_real_d;
       keep_top_q <= keep_top_d;
       keep_bottom_q <= keep_bottom_d;
@@ -774,16 +786,18 @@ module aenc_xform (
       if (keep_pair_q)
         pair_q <= mac_result;
 
-      // z[n].im = (a.odd - b.even) / 4, z[N-1-n].re = (a.even - b.odd) / 4
+      // z[n].im = (a.odd - b.even) / 4, z[N-1-n].re = (a.even - b.odd) / 4;
+      // a is negated in a short block's second half
       if (keep_zn_im_q) begin
-        zn_im_q <= fold_sum(pair_q[47:24], mac_result[23:0], 1'b0);
-        zm_re_q <= fold_sum(pair_q[23:0], mac_result[47:24], 1'b0);
+        zn_im_q <= fold_sum(pair_q[47:24], mac_result[23:0], fold_high_q, 1'b0);
+        zm_re_q <= fold_sum(pair_q[23:0], mac_result[47:24], fold_high_q, 1'b0);
       end
 
-      // z[n].re = (-c.odd - d.even) / 4, z[N-1-n].im = (-c.even - d.odd) / 4
+      // z[n].re = (-c.odd - d.even) / 4, z[N-1-n].im = (-c.even - d.odd) / 4;
+      // d is added in a short block's first half
       if (keep_zn_re_q) begin
-        zn_re_q <= fold_sum(pair_q[47:24], mac_result[23:0], 1'b1);
-        zm_im_q <= fold_sum(pair_q[23:0], mac_result[47:24], 1'b1);
+        zn_re_q <= fold_sum(pair_q[47:24], mac_result[23:0], 1'b1, short_q && !fold_high_q);
+        zm_im_q <= fold_sum(pair_q[23:0], mac_result[47:24], 1'b1, short_q && !fold_high_q);
       end
 
       if (keep_real_q)
