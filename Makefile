@@ -93,6 +93,25 @@ $(NETLIST): $(SYNTH_DIR)/synth.sha
 $(NETLIST_SDC): $(NETLIST)
 	@cp $(SDC_FILE) $@
 
+# The layout starts from the synthesized netlist, or from a committed one
+# (BASE_NETLIST, gzipped) that a functional ECO later patches to the RTL
+ifneq ($(BASE_NETLIST),)
+LAYOUT_NETLIST := $(BUILD_DIR)/base/$(DESIGN_NAME).v
+LAYOUT_SDC := $(BUILD_DIR)/base/$(DESIGN_NAME).sdc
+LAYOUT_PREREQUISITES := blocks
+
+$(LAYOUT_NETLIST): $(BASE_NETLIST)
+	@mkdir -p $(@D)
+	gunzip -c $< > $@.tmp && mv $@.tmp $@
+
+$(LAYOUT_SDC): $(SDC_FILE)
+	@mkdir -p $(@D)
+	@cp $< $@
+else
+LAYOUT_NETLIST := $(NETLIST)
+LAYOUT_SDC := $(NETLIST_SDC)
+endif
+
 # Floorplan: outline, macros, rows, power grid, pin sides and scan flip-flops
 
 # Every file that a level's hooks source or read besides their own, such as
@@ -106,14 +125,14 @@ FLOORPLAN_HOOKS = $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) $(MACRO_PLACEMENT_T
 
 floorplan: $(BUILD_DIR)/floorplan.odb
 
-$(STAMPS)/floorplan.sha: $(NETLIST) $(NETLIST_SDC) FORCE
-	@$(STAMP) $@ $(NETLIST) $(NETLIST_SDC) $(FLOORPLAN_HOOKS) $(LEVEL_FILES) $(ROOT)/flow/common/write_def.tcl \
+$(STAMPS)/floorplan.sha: $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_PREREQUISITES) FORCE
+	@$(STAMP) $@ $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(FLOORPLAN_HOOKS) $(LEVEL_FILES) $(ROOT)/flow/common/write_def.tcl \
 	  --setting "$(TOOL_VERSIONS)"
 
 $(BUILD_DIR)/floorplan.odb: $(STAMPS)/floorplan.sha
 	@mkdir -p $(STOCK_RESULTS)
-	@cp $(NETLIST) $(STOCK_RESULTS)/1_2_yosys.v
-	@cp $(NETLIST_SDC) $(STOCK_RESULTS)/1_2_yosys.sdc
+	@cp $(LAYOUT_NETLIST) $(STOCK_RESULTS)/1_2_yosys.v
+	@cp $(LAYOUT_SDC) $(STOCK_RESULTS)/1_2_yosys.sdc
 	$(call logged,floorplan,$(LEVEL_FLOW) do-1_synth do-floorplan)
 	@grep -h "^Partition\|^Cells\|^Scan" $(LOGS)/floorplan.log || true
 	@cp $(STOCK_RESULTS)/2_floorplan.sdc $(BUILD_DIR)/floorplan.sdc

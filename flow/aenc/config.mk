@@ -17,6 +17,10 @@ SYNTH_PARAMETERS =
 SYNTH_BLACKBOXES = aenc_quant
 LEVEL_BLOCKS = quant
 
+# The layout is release 1.4's netlist (flow/aenc/base), which rebuilds its
+# routed layout R11, and the patch stage changes it to the RTL
+BASE_NETLIST = $(PROJECT_ROOT)/flow/aenc/base/aenc_chip.v.gz
+
 # Checks: rst_n is asynchronous at the board and bounded by a maximum delay
 # alone, and out_clk is the forwarded clock's own port
 CHECKS_EXEMPT = rst_n out_clk
