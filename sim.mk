@@ -9,6 +9,7 @@ RESET_X_RTL ?= $(ROOT)/rtl/aenc.f
 RESET_X_RUN_NS ?= 25000
 RESET_X_LIMIT ?= 600
 SCAN_SHIFT_LIMIT ?= 900
+SCAN_RESET_LIMIT ?= 300
 
 # The Makefile's NETLIST is the level's synthesized netlist, so only a
 # NETLIST from the command line selects one here
@@ -22,6 +23,7 @@ SRAM_MODELS = $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bi
 PAD_MODELS = $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v
 KIT_CELL_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
 CELL_LIBERTY = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+PAD_LIBERTY = $(KIT_REF)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
 LIBERTY_MODELS = $(VERIF_DIR)/cells/sequential.v
 
 ifeq ($(CELL_MODELS),liberty)
@@ -37,7 +39,7 @@ NETLIST_MODEL_ARGS = $(addprefix --source ,$(SRAM_MODELS) $(NETLIST_MODELS)) \
 RTL_MODEL_ARGS = $(addprefix --source ,$(SRAM_MODELS) $(wildcard $(ROOT)/sim/cells/*.v)) \
   $(addprefix --library ,$(PAD_MODELS)) --define FUNCTIONAL
 
-.PHONY: reset-x scan-shift
+.PHONY: reset-x scan-shift scan-reset
 
 $(LIBERTY_MODELS): $(CELL_LIBERTY) $(ROOT)/tests/scan/liberty_models.py
 	@python3 $(ROOT)/tests/scan/liberty_models.py $(CELL_LIBERTY) $@
@@ -53,5 +55,14 @@ scan-shift: $(if $(filter liberty,$(CELL_MODELS)),$(LIBERTY_MODELS))
 	@python3 $(ROOT)/tests/scan/run_scan_shift.py --simulator "$(FOUR_STATE_RUN)" \
 	  --out $(VERIF_DIR)/scan \
 	  --limit $(SCAN_SHIFT_LIMIT) \
+	  $(if $(SIM_NETLIST),--netlist $(SIM_NETLIST),--level $(LEVEL)) \
+	  $(if $(PARTITION),--partition $(PARTITION)) $(NETLIST_MODEL_ARGS)
+
+# Reset values come from the cells' Liberty, the pads' included
+scan-reset: $(if $(filter liberty,$(CELL_MODELS)),$(LIBERTY_MODELS))
+	@python3 $(ROOT)/tests/scan/run_scan_reset.py --simulator "$(FOUR_STATE_RUN)" \
+	  --out $(VERIF_DIR)/scan \
+	  --limit $(SCAN_RESET_LIMIT) \
+	  --liberty $(CELL_LIBERTY) --liberty $(PAD_LIBERTY) \
 	  $(if $(SIM_NETLIST),--netlist $(SIM_NETLIST),--level $(LEVEL)) \
 	  $(if $(PARTITION),--partition $(PARTITION)) $(NETLIST_MODEL_ARGS)
