@@ -79,7 +79,8 @@ ci-rules:
 	@$(CI_ENV) timeout $(CI_STEP_LIMIT) $(ROOT)/tb/run_bench.sh --out $(CI_DIR)/rules
 	@touch $(CI_PASSED)/rules
 
-# Four-state reset of the RTL, and scan shift through the placed netlists
+# Four-state reset of the RTL, scan shift through the placed netlists, and at
+# the chip every chain bit reset by rst_n in test mode
 ci-reset-x:
 	@echo "ci: reset from an unknown state"
 	@$(CI_ENV) $(MAKE) --no-print-directory reset-x
@@ -89,6 +90,8 @@ ci-scan-quant ci-scan-aenc: ci-scan-%: ci-flow-%
 	@echo "ci: scan shift through $*"
 	@$(CI_ENV) $(MAKE) --no-print-directory LEVEL=$* scan-shift NETLIST=$(ROOT)/build/$*/place.v \
 	  $(if $(filter aenc,$*),PARTITION=$(ROOT)/build/quant/place.v)
+	@$(if $(filter aenc,$*),$(CI_ENV) $(MAKE) --no-print-directory LEVEL=aenc scan-reset \
+	  NETLIST=$(ROOT)/build/aenc/place.v PARTITION=$(ROOT)/build/quant/place.v,true)
 	@touch $(CI_PASSED)/scan-$*
 
 include $(ROOT)/sim.mk
@@ -104,6 +107,7 @@ signoff:
 	$(CI_ENV) $(SIGNOFF) run $(ROOT)/signoff/aenc.toml -j 6
 	$(CI_ENV) $(MAKE) --no-print-directory reset-x NETLIST=$(ROOT)/build/aenc/final.v PARTITION=$(ROOT)/build/quant/final.v
 	$(CI_ENV) $(MAKE) --no-print-directory LEVEL=aenc scan-shift NETLIST=$(ROOT)/build/aenc/final.v PARTITION=$(ROOT)/build/quant/final.v
+	$(CI_ENV) $(MAKE) --no-print-directory LEVEL=aenc scan-reset NETLIST=$(ROOT)/build/aenc/final.v PARTITION=$(ROOT)/build/quant/final.v
 	$(CI_ENV) $(CHECK_TARGETS) quant --def $(ROOT)/build/quant/final.def
 	$(CI_ENV) $(CHECK_TARGETS) aenc --def $(ROOT)/build/aenc/final.def --partition-def quant=$(ROOT)/build/quant/final.def
 	$(CI_ENV) $(MAKE) --no-print-directory integ
