@@ -13,7 +13,7 @@ ROOT = Path(__file__).resolve().parents[2]
 EXPECTED = {
     "clean": r"scan-reset: pass, ",
     "bypass_tied": r"after the reset: chain \d+ bit \d+ u_core\.u_resets\.u_\w+\.u_flop: expected 0, read 1",
-    "bit_skipped": r"scan-reset: \S+ is in no chain",
+    "bit_skipped": r"scan-reset: 1 flip-flop in no chain",
     "chain_cut": r"scan-reset: chain \d+ is tied to 0 at the scan input of ",
     "set_loose": r"scan-reset: u_core\.u_spi\.u_armed\.u_flop: clear and preset may both act",
 }

@@ -706,10 +706,10 @@ def main():
             place[number] = (chain, position)
         chains.append((members, total or 0))
     outside = [number for number in flops if number not in place]
-    for number in outside[:LISTED]:
-        problems.append(f"{design.instances[number][1]} is in no chain")
-    if len(outside) > LISTED:
-        problems.append(f"{len(outside) - LISTED} more flip-flops in no chain")
+    if outside:
+        names = "".join(f"\nscan-reset:   {design.instances[number][1]}" for number in outside[:LISTED])
+        more = f"\nscan-reset:   and {len(outside) - LISTED} more" if len(outside) > LISTED else ""
+        problems.append(f"{len(outside)} flip-flop{'s' if len(outside) > 1 else ''} in no chain:{names}{more}")
 
     # Reset values from each cell's clear and preset and how they are tied
     expected = {}
@@ -726,7 +726,7 @@ def main():
     if problems:
         for problem in problems:
             print(f"scan-reset: {problem}")
-        fail(f"{len(problems)} problems in the netlist")
+        fail(f"{len(problems)} problem{'s' if len(problems) > 1 else ''} in the netlist")
 
     # A random pattern before the hold places every bit, and the pattern before the
     # pulse holds the opposite of each reset value
