@@ -13,7 +13,7 @@ include $(ROOT)/flow/$(LEVEL)/config.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all blocks block_finals synth floorplan place cts grt route eco final clocks checks equivalence abstract route_trial image records ci clean FORCE
+.PHONY: all blocks block_finals synth floorplan place cts grt route eco patch final clocks checks equivalence abstract route_trial image records ci clean FORCE
 .DEFAULT_GOAL := all
 all: place
 
@@ -304,6 +304,47 @@ $(BUILD_DIR)/eco.odb: $(STAMPS)/eco.sha
 	  STAGE_NETLIST=$(BUILD_DIR)/eco.v $(PNR_RUN) $(ROOT)/flow/common/write_def.tcl)
 	@cp $(ECO_DIR)/eco.odb $@
 
+# Patch: a functional ECO on the routed database, for a level that sets
+# PATCH_REGISTERS. The input cones of the registers whose next state the RTL
+# changed come from the present RTL's synthesized netlist (eco_patch.py),
+# every other cell and wire stays, and the hold ECO then mends the endpoints
+# that the new paths leave under ECO_HOLD_TARGET in each mode.
+
+PATCH_DIR = $(BUILD_DIR)/patch
+PATCH_FILES = $(ROOT)/flow/common/eco_patch.py $(ROOT)/flow/common/eco_patch.tcl \
+  $(ROOT)/flow/common/eco_hold_pins.tcl $(ROOT)/flow/common/fill_rows.tcl $(ROOT)/flow/common/write_def.tcl
+FINAL_FROM = $(if $(PATCH_REGISTERS),patch,eco)
+
+patch: $(BUILD_DIR)/patch.odb
+
+$(STAMPS)/patch.sha: $(BUILD_DIR)/eco.odb $(NETLIST) FORCE
+	@$(STAMP) $@ $(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco.v $(BUILD_DIR)/eco.sdc $(NETLIST) $(MODE_SDCS) \
+	  $(PATCH_FILES) $(LEVEL_FILES) --setting "$(PATCH_REGISTERS) $(PATCH_TWINS) $(SCAN_CELLS) $(ECO_HOLD_TARGET) \
+	  $(ECO_HOLD_MOST) $(ECO_HOLD_CELL) $(ECO_ANTENNA_MARGIN) $(ECO_DIODE_CELL) $(TOOL_VERSIONS)"
+
+$(BUILD_DIR)/patch.odb: $(STAMPS)/patch.sha
+	@[ -n "$(PATCH_REGISTERS)" ] || { echo "$(LEVEL): no PATCH_REGISTERS"; exit 1; }
+	@rm -rf $(PATCH_DIR) && mkdir -p $(PATCH_DIR)
+	$(call logged,patch_commands,python3 $(ROOT)/flow/common/eco_patch.py --base $(BUILD_DIR)/eco.v \
+	  --new $(NETLIST) --liberty $(CELL_LIB_slow) --registers $(PATCH_REGISTERS) $(PATCH_TWINS:%=--twin %) \
+	  --scan-cells $(SCAN_CELLS) --commands $(PATCH_DIR)/commands.tcl --report $(PATCH_DIR)/patch.rpt)
+	@head -n 3 $(PATCH_DIR)/patch.rpt
+	$(call logged,patch,CORNER_LIBS="$(call corner_libs,slow)" STAGE_DB=$(BUILD_DIR)/eco.odb \
+	  STAGE_OUT=$(PATCH_DIR)/patch.odb PATCH_COMMANDS=$(PATCH_DIR)/commands.tcl PATCH_DRC=$(PATCH_DIR)/drc.rpt \
+	  ECO_ANTENNA_MARGIN=$(ECO_ANTENNA_MARGIN) ECO_DIODE_CELL=$(ECO_DIODE_CELL) \
+	  $(PNR_RUN) $(ROOT)/flow/common/eco_patch.tcl)
+	@for sdc in $(MODE_SDCS); do mode=$$(basename $$sdc .sdc); \
+	  echo "$(LEVEL): patch_hold $$mode"; ( STAGE_DB=$(PATCH_DIR)/patch.odb MODE_SDC=$$sdc LIBS_slow="$(call corner_libs,slow)" \
+	    LIBS_fast="$(call corner_libs,fast)" LIBS_typ="$(call corner_libs,typ)" ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) \
+	    ECO_HOLD_MOST=$(ECO_HOLD_MOST) ECO_HOLD_CELL=$(ECO_HOLD_CELL) $(PNR_RUN) $(ROOT)/flow/common/eco_hold_pins.tcl ) \
+	    > $(LOGS)/patch_hold_$$mode.log 2>&1 || { tail -n 40 $(LOGS)/patch_hold_$$mode.log; echo "$(LEVEL): patch_hold $$mode failed"; exit 1; }; \
+	  grep "^ECO hold" $(LOGS)/patch_hold_$$mode.log; done
+	$(call logged,patch_fill,STAGE_DB=$(PATCH_DIR)/patch.odb $(PNR_RUN) $(ROOT)/flow/common/fill_rows.tcl)
+	@cp $(BUILD_DIR)/eco.sdc $(BUILD_DIR)/patch.sdc
+	$(call logged,patch_def,STAGE_DB=$(PATCH_DIR)/patch.odb STAGE_DEF=$(BUILD_DIR)/patch.def \
+	  STAGE_NETLIST=$(BUILD_DIR)/patch.v $(PNR_RUN) $(ROOT)/flow/common/write_def.tcl)
+	@cp $(PATCH_DIR)/patch.odb $@
+
 # Final: the stock final step writes the database, DEF, netlist and SPEF.
 # The GDS merges the cells', macros' and blocks' layouts into the routed
 # design, and a level may finish it with a script of its own (GDS_FINISH),
@@ -311,13 +352,13 @@ $(BUILD_DIR)/eco.odb: $(STAMPS)/eco.sha
 
 final: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.rpt
 
-$(STAMPS)/final.sha: $(BUILD_DIR)/eco.odb FORCE
-	@$(STAMP) $@ $(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco.sdc $(PRE_FINAL_REPORT_TCL) $(POST_FINAL_REPORT_TCL) \
+$(STAMPS)/final.sha: $(BUILD_DIR)/$(FINAL_FROM).odb FORCE
+	@$(STAMP) $@ $(BUILD_DIR)/$(FINAL_FROM).odb $(BUILD_DIR)/$(FINAL_FROM).sdc $(PRE_FINAL_REPORT_TCL) $(POST_FINAL_REPORT_TCL) \
 	  $(LEVEL_FILES) --setting "$(TOOL_VERSIONS)"
 
 $(BUILD_DIR)/final.odb: $(STAMPS)/final.sha
-	@cp $(BUILD_DIR)/eco.odb $(STOCK_RESULTS)/5_route.odb
-	@cp $(BUILD_DIR)/eco.sdc $(STOCK_RESULTS)/5_route.sdc
+	@cp $(BUILD_DIR)/$(FINAL_FROM).odb $(STOCK_RESULTS)/5_route.odb
+	@cp $(BUILD_DIR)/$(FINAL_FROM).sdc $(STOCK_RESULTS)/5_route.sdc
 	$(call logged,final,$(LEVEL_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
 	@for kind in sdc def v; do cp $(STOCK_RESULTS)/6_final.$$kind $(BUILD_DIR)/final.$$kind || exit 1; done
 	@cp $(STOCK_RESULTS)/6_final.odb $@

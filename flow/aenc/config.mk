@@ -21,6 +21,15 @@ LEVEL_BLOCKS = quant
 # routed layout R11, and the patch stage changes it to the RTL
 BASE_NETLIST = $(PROJECT_ROOT)/flow/aenc/base/aenc_chip.v.gz
 
+# Patch to the present RTL: the registers whose next state the short fold
+# changed (the fold's z values, the sample pair and table word addresses),
+# and the new fold control, which sits after keep_zn_re_q in its chain
+PATCH_REGISTERS = 'u_core\.u_xform\.(zn_re_q|zn_im_q|zm_re_q|zm_im_q|rd_pair_q|tbl_addr_q)\[\d+\]' \
+  'u_core\.u_xform\.fold_high_q'
+PATCH_TWINS = u_core.u_xform.fold_high_q=u_core.u_xform.keep_zn_re_q
+SCAN_CELLS = sg13g2_dfrbp_1=sg13g2_sdfrbp_1 sg13g2_dfrbp_2=sg13g2_sdfrbp_2 \
+  sg13g2_dfrbpq_1=sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2=sg13g2_sdfrbpq_2
+
 # Checks: rst_n is asynchronous at the board and bounded by a maximum delay
 # alone, and out_clk is the forwarded clock's own port
 CHECKS_EXEMPT = rst_n out_clk
