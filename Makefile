@@ -471,18 +471,20 @@ $(BUILD_DIR)/place.checks: $(STAMPS)/checks.sha
 	done; \
 	cat $@.tmp; [ $$failed = 0 ] && mv $@.tmp $@
 
-# Equivalence of the placed netlist, scan chains included, with the RTL
+# Equivalence of a stage's netlist (EQ_STAGE, the placed one unless the level
+# says otherwise), scan chains included, with the RTL
 
+EQ_STAGE ?= place
 equivalence: $(BUILD_DIR)/equivalence/pass
 
-$(STAMPS)/equivalence.sha: $(BUILD_DIR)/place.odb FORCE
-	@$(STAMP) $@ $(BUILD_DIR)/place.v $(RTL_FILES) $(EQUIVALENCE_SCRIPT) \
+$(STAMPS)/equivalence.sha: $(BUILD_DIR)/$(EQ_STAGE).odb $(NETLIST) FORCE
+	@$(STAMP) $@ $(BUILD_DIR)/$(EQ_STAGE).v $(RTL_FILES) $(EQUIVALENCE_SCRIPT) \
 	  --setting "$(EQ_CLOCKS) $(EQ_CONSTANTS) $(EQ_REMOVED_PORTS) $(TOOL_VERSIONS)"
 
 $(BUILD_DIR)/equivalence/pass: $(STAMPS)/equivalence.sha
 	@rm -f $@
 	$(call logged,equivalence,EQ_DIR=$(BUILD_DIR)/equivalence EQ_TOP=$(DESIGN_NAME) \
-	  EQ_NETLIST=$(BUILD_DIR)/place.v EQ_RTL="$(RTL_FILES)" EQ_PARAMETERS="$(SYNTH_PARAMETERS)" \
+	  EQ_NETLIST=$(BUILD_DIR)/$(EQ_STAGE).v EQ_RTL="$(RTL_FILES)" EQ_PARAMETERS="$(SYNTH_PARAMETERS)" \
 	  EQ_BLACKBOXES="$(SYNTH_BLACKBOXES)" EQ_LIBS="$(SYNTH_LIBS)" EQ_HINTS=$(SYNTH_DIR)/stages \
 	  EQ_CLOCKS="$(EQ_CLOCKS)" EQ_CONSTANTS="$(EQ_CONSTANTS)" EQ_REMOVED_PORTS="$(EQ_REMOVED_PORTS)" \
 	  EQ_THREADS=$(THREADS) $(EQUIVALENCE_RUN))

@@ -34,7 +34,9 @@ SCAN_CELLS = sg13g2_dfrbp_1=sg13g2_sdfrbp_1 sg13g2_dfrbp_2=sg13g2_sdfrbp_2 \
 # alone, and out_clk is the forwarded clock's own port
 CHECKS_EXEMPT = rst_n out_clk
 
-# Equivalence: functional mode, every clock, without the scan outputs
+# Equivalence: the patched netlist in functional mode, every clock, without
+# the scan outputs
+EQ_STAGE = patch
 EQ_CLOCKS = clk tdm_bclk spi_sclk
 EQ_CONSTANTS = scan_en=0
 EQ_REMOVED_PORTS = scan_out
