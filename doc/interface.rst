@@ -155,6 +155,14 @@ value asks for less noise. ``BLOCK_MODE`` is 0 or 3 for the transient
 detector's choice, 1 for long blocks only and 2 for short blocks only. Both
 are read when a channel-block enters the stage that uses them.
 
+A chunk's block switch bit says which transform made its coefficients: the
+512-point MDCT of a long block, or the block-switched pair of the AC-3
+standard for a short one (plan, Transform). A decoder inverts either with the
+same window and overlaps it with its neighbours by 256 samples, and gets the
+samples back across every switch, and also when ``BLOCK_MODE`` changes between
+blocks. Chips of release 1.4 and earlier made a short block's halves as two
+plain 256-point MDCTs, which do not allow this.
+
 STATUS
 ------
 

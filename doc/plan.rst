@@ -469,6 +469,10 @@ A channel's frame is six chunks of 1,024 bits, one per block, 6,144 bits in
    5           16     ``crc2`` at bits 1,008 to 1,023
    ==========  =====  ==================================================
 
+The block switch bit tells a decoder which inverse to take: one long
+transform, or the short pair (Transform), each windowed and overlapped with
+its neighbours by 256 samples.
+
 In block 3 the code stream skips over bits 752 to 767. The budgets above are
 1,024 less these fixed fields.
 
@@ -885,6 +889,38 @@ through via stacks. The partition has Metal5 straps over its SRAMs and supply
 pins on TopMetal1, which the top joins from TopMetal2. Static IR drop is 3% a
 rail in all, shared as 2% at the top and 1% in the partition, since the two
 drops add.
+
+Changes after sign-off
+======================
+
+From release 1.5 the chip's layout starts from release 1.4's synthesized
+netlist (flow/aenc/base), not from the RTL. The flow rebuilds release 1.4's
+routed layout from it unchanged up to the hold ECO, and the patch stage then
+brings that routed database to the present RTL, as a functional ECO:
+
+#. The registers whose next state the RTL change touches are listed in
+   ``PATCH_REGISTERS`` (flow/aenc/config.mk), and a new register names a
+   neighbour (``PATCH_TWINS``) whose clock, reset and scan enable it shares,
+   and after which it joins the same scan chain.
+#. flow/common/eco_patch.py takes their input cones from the synthesized
+   netlist of the present RTL, keeps every gate of them that the routed
+   database already has on the same nets, and removes the old cones' cells
+   that nothing else reads.
+#. flow/common/eco_patch.tcl adds and removes the cells on the routed
+   database, places the new cells in free sites near the cells they connect
+   to while every other cell is locked, and routes only the nets whose pins
+   changed. The hold ECO, fill and the final stage follow.
+
+Sign-off's frozen check compares the result with the routed database that
+the patch starts from. The equivalence check proves the patched netlist equal
+to the RTL, so a register missing from the list fails it.
+
+A later functional change adds its registers to ``PATCH_REGISTERS``: the
+patch stage always starts again from the same base and takes every listed
+cone from the present RTL, so changes add up. A full re-implementation drops
+``BASE_NETLIST``, ``PATCH_REGISTERS`` and the frozen check. The layout then
+starts from the present RTL's synthesis through the same floorplan scripts,
+and its placement and routes are new.
 
 Unit boundaries
 ===============
