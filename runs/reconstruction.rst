@@ -28,6 +28,12 @@ channel at -60 dBFS. The detector chose ``LLSSLSLLSSSL`` on the burst channels
 under ``BLOCK_MODE`` 0 and 3, as the stimulus intends, so those steps fail on
 the samples and not on the sequence.
 
+At low levels most of the error sits at one sample. Broken down by channel,
+the ``BLOCK_MODE`` 1 step of this run has its largest error at overlap sample
+128 on every quiet channel but the silent one, 279 to 407 LSB against an rms
+error of 28 to 36 LSB, the +-1 LSB noise channel included (317 LSB). That is
+the mean of the FFT's round-down shifts, gathered at FFT input 0.
+
 The three decoder faults are caught on this commit too, each by samples
 that the sound decode keeps within the bound.
 
