@@ -15,7 +15,7 @@ CI_ENV = env $(addprefix -u ,$(foreach name,$(.VARIABLES),$(if $(filter file ove
 # Checks of the sources at each level, mutants included
 CI_FUNCTION = lock,design,bench,coverage,mutants
 
-CI_STEPS = signoff-quant signoff-aenc rules reset-x flow-quant early-quant targets-quant scan-quant flow-aenc early-aenc targets-aenc scan-aenc
+CI_STEPS = model signoff-quant signoff-aenc rules reset-x flow-quant early-quant targets-quant scan-quant flow-aenc early-aenc targets-aenc scan-aenc
 
 .PHONY: test $(CI_STEPS:%=ci-%)
 
@@ -32,6 +32,15 @@ test:
 	  done; \
 	  echo "ci: took $$(( $$(date +%s) - start )) s"; \
 	  echo "ci: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# The reference model's self-checks, its expected streams against the case
+# files, and a decoder's reconstruction from its coefficients
+ci-model:
+	@echo "ci: reference model"
+	@$(CI_ENV) timeout $(CI_STEP_LIMIT) python3 $(ROOT)/model/check_model.py --quick
+	@$(CI_ENV) timeout $(CI_STEP_LIMIT) python3 $(ROOT)/model/run_cases.py --check
+	@$(CI_ENV) timeout $(CI_STEP_LIMIT) python3 $(ROOT)/model/check_reconstruction.py
+	@touch $(CI_PASSED)/model
 
 # Sources, testbench and lock
 ci-signoff-quant ci-signoff-aenc: ci-signoff-%:
