@@ -131,7 +131,6 @@ module aenc_xform (
   logic        keep_pair_d;
   logic        keep_zn_im_d;
   logic        keep_zn_re_d;
-  logic        fold_high_d;
   logic        keep_real_d;
   logic        keep_top_d;
   logic        keep_bottom_d;
@@ -155,7 +154,6 @@ module aenc_xform (
   logic        keep_pair_q;
   logic        keep_zn_im_q;
   logic        keep_zn_re_q;
-  logic        fold_high_q;
   logic        keep_real_q;
   logic        keep_top_q;
   logic        keep_bottom_q;
@@ -190,6 +188,8 @@ module aenc_xform (
   logic [47:0] y_q [4];
 
   logic [47:0] product;
+  logic [10:0] fold_step;
+  logic        fold_high;
   logic [47:0] top_new;
   logic [47:0] bottom_new;
 
@@ -569,7 +569,6 @@ module aenc_xform (
     keep_pair_d = 1'b0;
     keep_zn_im_d = 1'b0;
     keep_zn_re_d = 1'b0;
-    fold_high_d = 1'b0;
     keep_real_d = 1'b0;
     keep_top_d = 1'b0;
     keep_bottom_d = 1'b0;
@@ -603,7 +602,6 @@ module aenc_xform (
           keep_pair_d = !back7[0];
           keep_zn_im_d = back7[1:0] == 2'd1;
           keep_zn_re_d = back7[1:0] == 2'd3;
-          fold_high_d = short_q && back7[7];
         end
       end
 
@@ -677,7 +675,6 @@ module aenc_xform (
       keep_pair_q <= 1'b0;
       keep_zn_im_q <= 1'b0;
       keep_zn_re_q <= 1'b0;
-      fold_high_q <= 1'b0;
       keep_real_q <= 1'b0;
       keep_top_q <= 1'b0;
       keep_bottom_q <= 1'b0;
@@ -703,7 +700,6 @@ module aenc_xform (
       keep_pair_q <= keep_pair_d;
       keep_zn_im_q <= keep_zn_im_d;
       keep_zn_re_q <= keep_zn_re_d;
-      fold_high_q <= fold_high_d;
       keep_real_q <= keep_real_d;
       keep_top_q <= keep_top_d;
       keep_bottom_q <= keep_bottom_d;
@@ -770,6 +766,11 @@ module aenc_xform (
   // ------------------------------------------------------------------
   // Held values
 
+  // A fold in step s takes sample pair s - 8, whose group's top bit is the
+  // short block's half
+  assign fold_step = step_q - 11'd8;
+  assign fold_high = short_q && fold_step[7];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_q <= '0;
@@ -789,15 +790,15 @@ module aenc_xform (
       // z[n].im = (a.odd - b.even) / 4, z[N-1-n].re = (a.even - b.odd) / 4;
       // a is negated in a short block's second half
       if (keep_zn_im_q) begin
-        zn_im_q <= fold_sum(pair_q[47:24], mac_result[23:0], fold_high_q, 1'b0);
-        zm_re_q <= fold_sum(pair_q[23:0], mac_result[47:24], fold_high_q, 1'b0);
+        zn_im_q <= fold_sum(pair_q[47:24], mac_result[23:0], fold_high, 1'b0);
+        zm_re_q <= fold_sum(pair_q[23:0], mac_result[47:24], fold_high, 1'b0);
       end
 
       // z[n].re = (-c.odd - d.even) / 4, z[N-1-n].im = (-c.even - d.odd) / 4;
       // d is added in a short block's first half
       if (keep_zn_re_q) begin
-        zn_re_q <= fold_sum(pair_q[47:24], mac_result[23:0], 1'b1, short_q && !fold_high_q);
-        zm_im_q <= fold_sum(pair_q[23:0], mac_result[47:24], 1'b1, short_q && !fold_high_q);
+        zn_re_q <= fold_sum(pair_q[47:24], mac_result[23:0], 1'b1, short_q && !fold_high);
+        zm_im_q <= fold_sum(pair_q[23:0], mac_result[47:24], 1'b1, short_q && !fold_high);
       end
 
       if (keep_real_q)
