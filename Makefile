@@ -314,13 +314,15 @@ PATCH_DIR = $(BUILD_DIR)/patch
 PATCH_FILES = $(ROOT)/flow/common/eco_patch.py $(ROOT)/flow/common/eco_patch.tcl \
   $(ROOT)/flow/common/eco_hold_pins.tcl $(ROOT)/flow/common/fill_rows.tcl $(ROOT)/flow/common/write_def.tcl
 FINAL_FROM = $(if $(PATCH_REGISTERS),patch,eco)
+# Setup slack that the patch's repair aims for on placement estimates
+PATCH_SETUP_MARGIN ?= 0.5
 
 patch: $(BUILD_DIR)/patch.odb
 
 $(STAMPS)/patch.sha: $(BUILD_DIR)/eco.odb $(NETLIST) FORCE
 	@$(STAMP) $@ $(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco.v $(BUILD_DIR)/eco.sdc $(NETLIST) $(MODE_SDCS) \
 	  $(PATCH_FILES) $(LEVEL_FILES) --setting "$(PATCH_REGISTERS) $(PATCH_TWINS) $(SCAN_CELLS) $(ECO_HOLD_TARGET) \
-	  $(ECO_HOLD_MOST) $(ECO_HOLD_CELL) $(ECO_ANTENNA_MARGIN) $(ECO_DIODE_CELL) $(TOOL_VERSIONS)"
+	  $(ECO_HOLD_MOST) $(ECO_HOLD_CELL) $(ECO_ANTENNA_MARGIN) $(ECO_DIODE_CELL) $(PATCH_SETUP_MARGIN) $(TOOL_VERSIONS)"
 
 $(BUILD_DIR)/patch.odb: $(STAMPS)/patch.sha
 	@[ -n "$(PATCH_REGISTERS)" ] || { echo "$(LEVEL): no PATCH_REGISTERS"; exit 1; }
@@ -331,8 +333,8 @@ $(BUILD_DIR)/patch.odb: $(STAMPS)/patch.sha
 	@head -n 3 $(PATCH_DIR)/patch.rpt
 	$(call logged,patch,CORNER_LIBS="$(call corner_libs,slow)" STAGE_DB=$(BUILD_DIR)/eco.odb \
 	  STAGE_OUT=$(PATCH_DIR)/patch.odb PATCH_COMMANDS=$(PATCH_DIR)/commands.tcl PATCH_DRC=$(PATCH_DIR)/drc.rpt \
-	  ECO_ANTENNA_MARGIN=$(ECO_ANTENNA_MARGIN) ECO_DIODE_CELL=$(ECO_DIODE_CELL) \
-	  $(PNR_RUN) $(ROOT)/flow/common/eco_patch.tcl)
+	  ECO_ANTENNA_MARGIN=$(ECO_ANTENNA_MARGIN) ECO_DIODE_CELL=$(ECO_DIODE_CELL) PATCH_SDC=$(SDC_FILE) \
+	  PATCH_SETUP_MARGIN=$(PATCH_SETUP_MARGIN) $(PNR_RUN) $(ROOT)/flow/common/eco_patch.tcl)
 	@for sdc in $(MODE_SDCS); do mode=$$(basename $$sdc .sdc); \
 	  echo "$(LEVEL): patch_hold $$mode"; ( STAGE_DB=$(PATCH_DIR)/patch.odb MODE_SDC=$$sdc LIBS_slow="$(call corner_libs,slow)" \
 	    LIBS_fast="$(call corner_libs,fast)" LIBS_typ="$(call corner_libs,typ)" ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) \
@@ -477,14 +479,17 @@ $(BUILD_DIR)/place.checks: $(STAMPS)/checks.sha
 EQ_STAGE ?= place
 equivalence: $(BUILD_DIR)/equivalence/pass
 
-$(STAMPS)/equivalence.sha: $(BUILD_DIR)/$(EQ_STAGE).odb $(NETLIST) FORCE
-	@$(STAMP) $@ $(BUILD_DIR)/$(EQ_STAGE).v $(RTL_FILES) $(EQUIVALENCE_SCRIPT) \
+EQ_NETLIST_FILE = $(if $(filter synth,$(EQ_STAGE)),$(NETLIST),$(BUILD_DIR)/$(EQ_STAGE).v)
+EQ_INPUT = $(if $(filter synth,$(EQ_STAGE)),$(NETLIST),$(BUILD_DIR)/$(EQ_STAGE).odb)
+
+$(STAMPS)/equivalence.sha: $(EQ_INPUT) $(NETLIST) FORCE
+	@$(STAMP) $@ $(EQ_NETLIST_FILE) $(RTL_FILES) $(EQUIVALENCE_SCRIPT) \
 	  --setting "$(EQ_CLOCKS) $(EQ_CONSTANTS) $(EQ_REMOVED_PORTS) $(TOOL_VERSIONS)"
 
 $(BUILD_DIR)/equivalence/pass: $(STAMPS)/equivalence.sha
 	@rm -f $@
 	$(call logged,equivalence,EQ_DIR=$(BUILD_DIR)/equivalence EQ_TOP=$(DESIGN_NAME) \
-	  EQ_NETLIST=$(BUILD_DIR)/$(EQ_STAGE).v EQ_RTL="$(RTL_FILES)" EQ_PARAMETERS="$(SYNTH_PARAMETERS)" \
+	  EQ_NETLIST=$(EQ_NETLIST_FILE) EQ_RTL="$(RTL_FILES)" EQ_PARAMETERS="$(SYNTH_PARAMETERS)" \
 	  EQ_BLACKBOXES="$(SYNTH_BLACKBOXES)" EQ_LIBS="$(SYNTH_LIBS)" EQ_HINTS=$(SYNTH_DIR)/stages \
 	  EQ_CLOCKS="$(EQ_CLOCKS)" EQ_CONSTANTS="$(EQ_CONSTANTS)" EQ_REMOVED_PORTS="$(EQ_REMOVED_PORTS)" \
 	  EQ_THREADS=$(THREADS) $(EQUIVALENCE_RUN))

@@ -93,6 +93,9 @@ proc patch_register {name master q_net twin_name} {
   puts "patch: $name after $twin_name in its scan chain, before [[$next getInst] getName]"
 }
 
+set original [dict create]
+foreach inst [$block getInsts] { dict set original [$inst getName] 1 }
+
 global_route -start_incremental
 source $::env(PATCH_COMMANDS)
 
@@ -148,7 +151,42 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
+
+# Repair of the new cones, as the flow repairs a fresh netlist: synthesis
+# leaves fanout trees and drive strengths to the layout. Every cell and net
+# that the patch did not touch is dont_touch, so only the new cells, the
+# buffers that repair adds and the touched nets change.
+read_sdc $::env(PATCH_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+set touched_names [dict create]
+foreach name $touched { dict set touched_names $name 1 }
+foreach inst [$block getInsts] {
+  if {![dict exists $fresh [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+foreach net [$block getNets] {
+  if {![dict exists $touched_names [$net getName]]} { $net setDoNotTouch 1 }
+}
+repair_design
+repair_timing -setup -setup_margin $::env(PATCH_SETUP_MARGIN) -skip_last_gasp
+foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
+foreach net [$block getNets] { $net setDoNotTouch 0 }
+detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
+
+# Every cell that is new since the start, the repair's too, and its nets
+set added_now 0
+foreach inst [$block getInsts] {
+  if {[dict exists $original [$inst getName]]} continue
+  incr added_now
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+      lappend touched [[$iterm getNet] getName]
+    }
+  }
+}
+puts "patch: $added_now cells new after repair"
 foreach inst $added {
   lassign [$inst getLocation] x y
   puts "patch: placed [$inst getName] [[$inst getMaster] getName] at [expr {$x / 1000.0}] [expr {$y / 1000.0}]"
@@ -169,3 +207,10 @@ if {[set left [check_antennas]]} { error "$left nets still break the antenna rul
 puts "patch: [llength [lsort -unique $touched]] nets routed again"
 
 write_db $::env(STAGE_OUT)
+
+# Setup of the patched layout at the slow corner, on extracted wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set worst [worst_slack -max]
+puts "patch: worst setup slack [format %.3f $worst] ns at the slow corner"
+if {$worst < 0} { error "the patched layout misses setup by [format %.3f [expr {-$worst}]] ns" }
