@@ -180,6 +180,8 @@ set added_now 0
 foreach inst [$block getInsts] {
   if {[dict exists $original [$inst getName]]} continue
   incr added_now
+  lassign [$inst getLocation] x y
+  puts "patch: placed [$inst getName] [[$inst getMaster] getName] at [expr {$x / 1000.0}] [expr {$y / 1000.0}]"
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
       lappend touched [[$iterm getNet] getName]
@@ -187,10 +189,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts "patch: $added_now cells new after repair"
-foreach inst $added {
-  lassign [$inst getLocation] x y
-  puts "patch: placed [$inst getName] [[$inst getMaster] getName] at [expr {$x / 1000.0}] [expr {$y / 1000.0}]"
-}
 
 foreach name [lsort -unique $touched] {
   set net [$block findNet $name]
