@@ -1,6 +1,6 @@
 # Chip level: files, modes and the cases that follow the implementation
 
-include = "signoff/aenc.limits.toml"
+include = ["signoff/aenc.limits.toml", "signoff/aenc.frozen.toml"]
 design = "design.json"
 
 [files]
@@ -141,9 +141,3 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "in test mode rst_n passes the bypass muxes straight to every reset and is timed at the pins as an input of clk"
 
-# Release 1.5 is a functional ECO on release 1.4's routed database, the
-# eco stage's layout that the base netlist rebuilds
-[frozen]
-start = "build/aenc/eco.def"
-keep = ["placement", "clock_tree", "pins", "pin_order", "outline", "ports"]
-reason = "the short fold's change is patched into the routed layout; every other cell keeps its place"
