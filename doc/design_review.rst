@@ -10,8 +10,37 @@ R27) were reviewed by a reader who had no part in them, with the requirements,
 the plan and the change, working resets in mid-traffic at each region, the
 first access after each reset, scan with the bypasses, the partition's
 boundary and the recovery budget through the RTL and the bench. Each finding below has a concrete failing
-case. The plan now carries every fix; the last column names the test or run
+case. The plan now carries every fix up to R28; the last column names the test or run
 that shows it.
+
+The short pair of release 1.5 and the patch that carries it into release
+1.4's routed layout (R28 to R33) were reviewed by a reader who had no part in
+them, with the requirements, the plan, the model, the RTL, the bench and the
+patched layout. Four of the cases we worked through were found sound. At both
+ends of each half (``n`` = 0 and 127) the window pass reads the sample pairs
+and window words that the plan's fold names, from the right half of each word
+and in the right order, and ``fold_sum`` applies the plan's signs. The bench's
+``tdm`` run (transient case) and the model's scalar cross-check cover it.
+After ``rst_n``, ``CTRL.ENC_RST`` and the test-mode encoder reset the transform
+starts idle, with its step count and ``fold_high_q`` at 0. A short block whose
+old slot reads zero then has a first half of zeros, which needs no neighbour.
+The ``resets`` run covers this (``reset_pre`` forces short blocks from the
+first one), and the ``steady`` run covers the test-mode reset with long blocks
+only. ``CFG.BLOCK_MODE`` is read once for each channel-block as the transform
+takes it, and the block switch bit goes with that channel-block's tag to the
+packer. A change in mid-stream therefore switches each channel at a block
+boundary, which a decoder reconstructs. The reconstruction check's given
+sequence covers every kind of switch, but no bench run changes the mode while
+it runs. The largest fold value is 2,965,760 (2^21.5) in both halves. It comes
+from full-scale samples of opposite sign at 127 and 128 (first half,
+``v_0[127]``) or of the same sign at 383 and 384 (second half, ``v_1[0]``),
+whose sum in ``fold_sum``'s 26 bits is 11,863,040. The plan's bound of 2^22 a
+component therefore holds with room. The model stops on any value that leaves
+24 bits, but no case carries that worst input. On the patched netlist the scan
+reset test passes with 6,860 flip-flops, the patch's hold ECO found no
+endpoint under 0.05 ns in either mode, and sign-off's worst hold slack is
++0.113 ns. R29 to R33 are still open, and their fix column says what must
+change before release.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -260,15 +289,97 @@ that shows it.
        stages take a constant, "every processing unit", and the request
        word meets only address decodes within its bound.
      - second reading of the plan
+   * - R28
+     - high
+     - Short blocks of release 1.4. Each half was transformed as a plain
+       256-point MDCT, whose aliasing does not cancel against a neighbour of
+       either kind. Decoded across the switches, the model of e7a4219 puts
+       errors of up to 26,825,259 LSB on loud channels and 27,114 LSB on
+       quiet ones, and its short halves have 0.067 and -0.100 of their nominal
+       gain.
+     - The short block is the block-switched pair of A/52 (``a`` = -1 on the
+       first half, +1 on the second), the long fold's values in another
+       order. ``window_pair()`` reads each half's pairs of the long fold, and
+       ``fold_high_q`` picks the signs in ``fold_sum``.
+     - ``python3 model/check_reconstruction.py``: 8 of 8 steps pass, largest
+       error 2,679.6 LSB, and 5 of 8 fail on the model of e7a4219.
+       ``tb/run_bench.sh --lanes 4``, all six runs pass.
+   * - R29
+     - high
+     - The patched layout misses setup. Sign-off of the patched layout gives
+       -4.056 ns at the slow corner from ``fold_high_q`` to ``zn_re_q[23]``,
+       and 38 of 9,667 endpoints miss by 79.43 ns in all. R11 had +0.611 ns.
+       The path runs through 45 new cells. The patch stage places the
+       synthesized cones (1,055 cells, mostly of size 1) and routes them
+       without any repair. The flow's own final report shows -3.241 ns, but no
+       stage checks setup after the patch.
+     - Open. The patch stage must size and buffer the new cells and repair
+       setup on the changed endpoints before it routes, and fail on negative
+       setup slack. If that falls short, ``fold_sum`` must form the signed
+       sum in one adder, with the selects as inversions and carries, instead
+       of a negation ahead of the adder.
+     - sign-off slack check of the patched layout (fails). Nothing in the
+       patch stage covers it.
+   * - R30
+     - medium
+     - ``eco_patch.py`` treats every buffer of the new cones as a wire and
+       ties new loads to the root of the database's buffer trees, so the
+       synthesized fanout trees vanish and their loads land on one net. The
+       inverters of ``keep_zn_im_q`` (``_27295_``) and of ``keep_zn_re_q``
+       (``rebuffer2055``) go from 7 and 4 loads to 77 each,
+       with 395.3 fF against 300. Sign-off finds 25 pins over the fanout
+       limit of 8, among them ``step_q[2]`` with 17. The twin's clock leaf
+       and reset buffer reach 9. R11 passed 19 of 19 electrical items.
+     - Open. The patch must keep the new netlist's buffers as cells, and the
+       repair of R29 must cover fanout and capacitance of every changed net,
+       the twin's clock leaf included.
+     - sign-off electrical check of the patched layout (fails)
+   * - R31
+     - medium
+     - ``fold_high_q`` joins chain 2 after its twin ``keep_zn_re_q``, which
+       was already one of the longer chains. The chains of the patched
+       netlist hold 1,715, 1,715, 1,716 and 1,714 flip-flops, so ``make
+       scan-shift`` fails (lengths differ by more than one). The four chains
+       of equal length in the plan (Test mode) and the four chains of the
+       requirements (Targets) no longer hold. Before the patch (``eco.v``)
+       they held 1,715, 1,715, 1,715 and 1,714 and the test passed.
+     - Open. The new register must take its chain place on the shortest
+       chain (chain 3), apart from the twin that gives it clock, reset and
+       scan enable, or take a twin on that chain. The patch log must print
+       the chain and its new length.
+     - ``make LEVEL=aenc scan-shift`` on the patched ``final.v`` (fails), which
+       ``make signoff`` runs
+   * - R32
+     - medium
+     - The plan says the equivalence check fails when ``PATCH_REGISTERS``
+       misses a register. The project's check (``make LEVEL=aenc
+       equivalence`` on ``patch.v``) already fails on the correct patch, at
+       ``u_core.u_quant.scan_in[2]``. It holds only ``scan_en`` at 0, and the
+       stitched chains drive the partition's scan inputs. It can therefore
+       show nothing about a missed register, and neither CI nor ``make
+       signoff`` runs it. Sign-off's equiv holds those inputs at 0 and passes
+       with 4,205 of 4,205 registers. Neither check has been seen to fail on
+       a patch with a register left out.
+     - Open. The chip's equivalence must hold the partition's scan inputs
+       at 0 as sign-off does (``EQ_CONSTANTS`` and the equivalence script in
+       tools/). A patch with one register left out (``tbl_addr_q``, say)
+       must be run once to see both checks fail, and the plan must name the
+       check that catches it.
+     - sign-off equiv (passes). The failing run with a register left out is
+       not made.
+   * - R33
+     - low
+     - The ``[frozen]`` table of the chip keeps ``placement`` and
+       ``clock_tree``. A functional patch removes cells and adds a clock sink
+       by design, so the frozen check fails on the correct patch with 677
+       removed cells and ``fold_high_q`` added to the clock tree.
+     - Open. ``placement`` must leave the keep list, and ``clock_tree`` must
+       except the added flip-flop with its reason. That no start cell moved
+       is then shown by the check's ``cells_moved`` figure (0 here).
+     - sign-off frozen check of the patched layout (fails)
 
 Open weakness
 =============
-
-A short block transforms each half of the long window's product with a
-256-point MDCT. Its aliasing does not cancel against the long blocks beside
-it, so a decoder cannot reconstruct the samples around a long/short switch
-exactly. The chip encodes as specified; a transition window pair, as other
-codecs use, would need a block of look-ahead and is not built.
 
 The one-cycle encoder reset that test mode gives (R26) is released by
 ``test_mode`` through fourteen bypass muxes, which no timing mode checks. A
