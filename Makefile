@@ -316,20 +316,23 @@ PATCH_FILES = $(ROOT)/flow/common/eco_patch.py $(ROOT)/flow/common/eco_patch.tcl
 FINAL_FROM = $(if $(PATCH_REGISTERS),patch,eco)
 # Setup slack that the patch's repair aims for on placement estimates
 PATCH_SETUP_MARGIN ?= 1.0
+# Gates of the new cones that the database has already are taken (on), or
+# every cone gate is new (off), so that repair may size all of it
+PATCH_REUSE ?= off
 
 patch: $(BUILD_DIR)/patch.odb
 
 $(STAMPS)/patch.sha: $(BUILD_DIR)/eco.odb $(NETLIST) FORCE
 	@$(STAMP) $@ $(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco.v $(BUILD_DIR)/eco.sdc $(NETLIST) $(MODE_SDCS) \
 	  $(PATCH_FILES) $(LEVEL_FILES) --setting "$(PATCH_REGISTERS) $(PATCH_TWINS) $(SCAN_CELLS) $(ECO_HOLD_TARGET) \
-	  $(ECO_HOLD_MOST) $(ECO_HOLD_CELL) $(ECO_ANTENNA_MARGIN) $(ECO_DIODE_CELL) $(PATCH_SETUP_MARGIN) $(TOOL_VERSIONS)"
+	  $(ECO_HOLD_MOST) $(ECO_HOLD_CELL) $(ECO_ANTENNA_MARGIN) $(ECO_DIODE_CELL) $(PATCH_SETUP_MARGIN) $(PATCH_REUSE) $(TOOL_VERSIONS)"
 
 $(BUILD_DIR)/patch.odb: $(STAMPS)/patch.sha
 	@[ -n "$(PATCH_REGISTERS)" ] || { echo "$(LEVEL): no PATCH_REGISTERS"; exit 1; }
 	@rm -rf $(PATCH_DIR) && mkdir -p $(PATCH_DIR)
 	$(call logged,patch_commands,python3 $(ROOT)/flow/common/eco_patch.py --base $(BUILD_DIR)/eco.v \
 	  --new $(NETLIST) --liberty $(CELL_LIB_slow) --registers $(PATCH_REGISTERS) $(PATCH_TWINS:%=--twin %) \
-	  --scan-cells $(SCAN_CELLS) --commands $(PATCH_DIR)/commands.tcl --report $(PATCH_DIR)/patch.rpt)
+	  --scan-cells $(SCAN_CELLS) --reuse $(PATCH_REUSE) --commands $(PATCH_DIR)/commands.tcl --report $(PATCH_DIR)/patch.rpt)
 	@head -n 3 $(PATCH_DIR)/patch.rpt
 	$(call logged,patch,CORNER_LIBS="$(call corner_libs,slow)" STAGE_DB=$(BUILD_DIR)/eco.odb \
 	  STAGE_OUT=$(PATCH_DIR)/patch.odb PATCH_COMMANDS=$(PATCH_DIR)/commands.tcl PATCH_DRC=$(PATCH_DIR)/drc.rpt \

@@ -198,6 +198,8 @@ def main():
     parser.add_argument("--twin", action="append", default=[],
                         help="NEW=OLD: a new register takes clock, reset, scan enable and chain place from OLD")
     parser.add_argument("--scan-cells", required=True, nargs="+", help="PLAIN=SCAN cell pairs")
+    parser.add_argument("--reuse", choices=("on", "off"), default="on",
+                        help="take gates of the new cones that the database already has")
     parser.add_argument("--commands", required=True, help="Tcl commands of the patch")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -336,7 +338,7 @@ def main():
         matched[net] = hit[1]
         return hit[1]
 
-    for inst in sorted(new_cells):
+    for inst in sorted(new_cells) if args.reuse == "on" else []:
         for pin in outputs[new.cells[inst]]:
             if pin in new.pins[inst]:
                 resolve(new.pins[inst][pin][0])
