@@ -190,6 +190,7 @@ module aenc_xform (
   logic [47:0] product;
   logic [10:0] fold_step;
   logic        fold_high;
+  logic        fold_low;
   logic [47:0] top_new;
   logic [47:0] bottom_new;
 
@@ -770,6 +771,7 @@ module aenc_xform (
   // short block's half
   assign fold_step = step_q - 11'd8;
   assign fold_high = short_q && fold_step[7];
+  assign fold_low = short_q && !fold_step[7];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -788,17 +790,22 @@ module aenc_xform (
         pair_q <= mac_result;
 
       // z[n].im = (a.odd - b.even) / 4, z[N-1-n].re = (a.even - b.odd) / 4;
-      // a is negated in a short block's second half
+      // a is negated in a short block's second half. Both sums are formed
+      // and the half picks one, since the half is decoded late in the cycle.
       if (keep_zn_im_q) begin
-        zn_im_q <= fold_sum(pair_q[47:24], mac_result[23:0], fold_high, 1'b0);
-        zm_re_q <= fold_sum(pair_q[23:0], mac_result[47:24], fold_high, 1'b0);
+        zn_im_q <= fold_high ? fold_sum(pair_q[47:24], mac_result[23:0], 1'b1, 1'b0)
+                             : fold_sum(pair_q[47:24], mac_result[23:0], 1'b0, 1'b0);
+        zm_re_q <= fold_high ? fold_sum(pair_q[23:0], mac_result[47:24], 1'b1, 1'b0)
+                             : fold_sum(pair_q[23:0], mac_result[47:24], 1'b0, 1'b0);
       end
 
       // z[n].re = (-c.odd - d.even) / 4, z[N-1-n].im = (-c.even - d.odd) / 4;
       // d is added in a short block's first half
       if (keep_zn_re_q) begin
-        zn_re_q <= fold_sum(pair_q[47:24], mac_result[23:0], 1'b1, short_q && !fold_high);
-        zm_im_q <= fold_sum(pair_q[23:0], mac_result[47:24], 1'b1, short_q && !fold_high);
+        zn_re_q <= fold_low ? fold_sum(pair_q[47:24], mac_result[23:0], 1'b1, 1'b1)
+                            : fold_sum(pair_q[47:24], mac_result[23:0], 1'b1, 1'b0);
+        zm_im_q <= fold_low ? fold_sum(pair_q[23:0], mac_result[47:24], 1'b1, 1'b1)
+                            : fold_sum(pair_q[23:0], mac_result[47:24], 1'b1, 1'b0);
       end
 
       if (keep_real_q)
