@@ -315,7 +315,7 @@ PATCH_FILES = $(ROOT)/flow/common/eco_patch.py $(ROOT)/flow/common/eco_patch.tcl
   $(ROOT)/flow/common/eco_hold_pins.tcl $(ROOT)/flow/common/fill_rows.tcl $(ROOT)/flow/common/write_def.tcl
 FINAL_FROM = $(if $(PATCH_REGISTERS),patch,eco)
 # Setup slack that the patch's repair aims for on placement estimates
-PATCH_SETUP_MARGIN ?= 1.0
+PATCH_SETUP_MARGIN ?= 1.5
 # Gates of the new cones that the database has already are taken (on), or
 # every cone gate is new (off), so that repair may size all of it
 PATCH_REUSE ?= off
