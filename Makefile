@@ -13,7 +13,7 @@ include $(ROOT)/flow/$(LEVEL)/config.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all blocks block_finals synth floorplan place cts grt route eco patch final clocks checks equivalence abstract route_trial image records ci clean FORCE
+.PHONY: all blocks block_finals synth floorplan place cts grt route eco patch patch_changes final clocks checks equivalence abstract route_trial image records ci clean FORCE
 .DEFAULT_GOAL := all
 all: place
 
@@ -349,6 +349,11 @@ $(BUILD_DIR)/patch.odb: $(STAMPS)/patch.sha
 	$(call logged,patch_def,STAGE_DB=$(PATCH_DIR)/patch.odb STAGE_DEF=$(BUILD_DIR)/patch.def \
 	  STAGE_NETLIST=$(BUILD_DIR)/patch.v $(PNR_RUN) $(ROOT)/flow/common/write_def.tcl)
 	@cp $(PATCH_DIR)/patch.odb $@
+
+# What the patch changed against the database that it started from; fails if
+# the die, the pins, the supplies' wiring or a macro changed
+patch_changes: $(BUILD_DIR)/patch.odb
+	python3 $(ROOT)/scripts/def_changes.py $(BUILD_DIR)/eco.def $(BUILD_DIR)/patch.def --nets $(PATCH_DIR)/nets.txt
 
 # Final: the stock final step writes the database, DEF, netlist and SPEF.
 # The GDS merges the cells', macros' and blocks' layouts into the routed

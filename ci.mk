@@ -106,17 +106,19 @@ ci-scan-quant ci-scan-aenc: ci-scan-%: ci-flow-%
 include $(ROOT)/sim.mk
 include $(ROOT)/integ.mk
 
-# Every level from its sources to GDS, its whole sign-off, and the project's
-# own checks on the final layouts. Not part of CI: it takes about an hour.
+# Every level from its sources to GDS, the project's own checks on the final
+# layouts, and each level's whole sign-off. Not part of CI: it takes about an
+# hour and a half. A failed chip sign-off stops it before the integration
+# views, which then run on their own.
 .PHONY: signoff
 signoff:
 	$(CI_ENV) $(MAKE) --no-print-directory LEVEL=quant final abstract
-	$(CI_ENV) $(MAKE) --no-print-directory LEVEL=aenc final
-	$(CI_ENV) $(SIGNOFF) run $(ROOT)/signoff/quant.toml -j 6
-	$(CI_ENV) $(SIGNOFF) run $(ROOT)/signoff/aenc.toml -j 6
+	$(CI_ENV) $(MAKE) --no-print-directory LEVEL=aenc final patch_changes equivalence
 	$(CI_ENV) $(MAKE) --no-print-directory reset-x NETLIST=$(ROOT)/build/aenc/final.v PARTITION=$(ROOT)/build/quant/final.v
 	$(CI_ENV) $(MAKE) --no-print-directory LEVEL=aenc scan-shift NETLIST=$(ROOT)/build/aenc/final.v PARTITION=$(ROOT)/build/quant/final.v
 	$(CI_ENV) $(MAKE) --no-print-directory LEVEL=aenc scan-reset NETLIST=$(ROOT)/build/aenc/final.v PARTITION=$(ROOT)/build/quant/final.v
 	$(CI_ENV) $(CHECK_TARGETS) quant --def $(ROOT)/build/quant/final.def
 	$(CI_ENV) $(CHECK_TARGETS) aenc --def $(ROOT)/build/aenc/final.def --partition-def quant=$(ROOT)/build/quant/final.def
+	$(CI_ENV) $(SIGNOFF) run $(ROOT)/signoff/quant.toml -j 6
+	$(CI_ENV) $(SIGNOFF) run $(ROOT)/signoff/aenc.toml -j 6
 	$(CI_ENV) $(MAKE) --no-print-directory integ

@@ -10,7 +10,7 @@ R27) were reviewed by a reader who had no part in them, with the requirements,
 the plan and the change, working resets in mid-traffic at each region, the
 first access after each reset, scan with the bypasses, the partition's
 boundary and the recovery budget through the RTL and the bench. Each finding below has a concrete failing
-case. The plan now carries every fix up to R28; the last column names the test or run
+case. The plan now carries every fix; the last column names the test or run
 that shows it.
 
 The short pair of release 1.5 and the patch that carries it into release
@@ -22,7 +22,7 @@ and window words that the plan's fold names, from the right half of each word
 and in the right order, and ``fold_sum`` applies the plan's signs. The bench's
 ``tdm`` run (transient case) and the model's scalar cross-check cover it.
 After ``rst_n``, ``CTRL.ENC_RST`` and the test-mode encoder reset the transform
-starts idle, with its step count and ``fold_high_q`` at 0. A short block whose
+starts idle, with its step count at 0 (the fold's half now comes from it, R31). A short block whose
 old slot reads zero then has a first half of zeros, which needs no neighbour.
 The ``resets`` run covers this (``reset_pre`` forces short blocks from the
 first one), and the ``steady`` run covers the test-mode reset with long blocks
@@ -36,11 +36,11 @@ from full-scale samples of opposite sign at 127 and 128 (first half,
 ``v_0[127]``) or of the same sign at 383 and 384 (second half, ``v_1[0]``),
 whose sum in ``fold_sum``'s 26 bits is 11,863,040. The plan's bound of 2^22 a
 component therefore holds with room. The model stops on any value that leaves
-24 bits, but no case carries that worst input. On the patched netlist the scan
-reset test passes with 6,860 flip-flops, the patch's hold ECO found no
-endpoint under 0.05 ns in either mode, and sign-off's worst hold slack is
-+0.113 ns. R29 to R33 are still open, and their fix column says what must
-change before release.
+24 bits, but no case carries that worst input. On the first patched netlist the scan
+reset test passed with 6,860 flip-flops, the patch's hold ECO found no
+endpoint under 0.05 ns in either mode, and sign-off's worst hold slack was
++0.113 ns. R29 to R33 were found on that first patch (S33) and are fixed as
+their rows say; the fix column names the run that shows each.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -313,13 +313,14 @@ change before release.
        synthesized cones (1,055 cells, mostly of size 1) and routes them
        without any repair. The flow's own final report shows -3.241 ns, but no
        stage checks setup after the patch.
-     - Open. The patch stage must size and buffer the new cells and repair
-       setup on the changed endpoints before it routes, and fail on negative
-       setup slack. If that falls short, ``fold_sum`` must form the signed
-       sum in one adder, with the selects as inversions and carries, instead
-       of a negation ahead of the adder.
-     - sign-off slack check of the patched layout (fails). Nothing in the
-       patch stage covers it.
+     - Fixed. The patch stage repairs the new cones before it routes
+       (repair_design, then repair_timing aiming at 1.5 ns on placement
+       estimates) with every untouched cell and net dont_touch, and fails if
+       the routed result misses setup. The fold forms both sums of each sign
+       and the half selects one, so the half no longer enters the carry
+       chain. Repair alone gave +0.159 to +0.218 ns (S34 to S36), both sums +0.491 ns (S37).
+     - sign-off slack check of the patched layout R17: ``clk`` +0.510 ns at
+       the slow corner, every group of both modes at least +0.5 ns (S38)
    * - R30
      - medium
      - ``eco_patch.py`` treats every buffer of the new cones as a wire and
@@ -330,10 +331,11 @@ change before release.
        with 395.3 fF against 300. Sign-off finds 25 pins over the fanout
        limit of 8, among them ``step_q[2]`` with 17. The twin's clock leaf
        and reset buffer reach 9. R11 passed 19 of 19 electrical items.
-     - Open. The patch must keep the new netlist's buffers as cells, and the
-       repair of R29 must cover fanout and capacitance of every changed net,
-       the twin's clock leaf included.
-     - sign-off electrical check of the patched layout (fails)
+     - Fixed. Every gate of the new cones is now new (``PATCH_REUSE`` =
+       off), buffers included, and the repair of R29 covers fanout,
+       capacitance and slew of every changed net. No register is added, so
+       no clock leaf changes.
+     - sign-off electrical check of R17, 19 of 19 (S38)
    * - R31
      - medium
      - ``fold_high_q`` joins chain 2 after its twin ``keep_zn_re_q``, which
@@ -343,12 +345,13 @@ change before release.
        of equal length in the plan (Test mode) and the four chains of the
        requirements (Targets) no longer hold. Before the patch (``eco.v``)
        they held 1,715, 1,715, 1,715 and 1,714 and the test passed.
-     - Open. The new register must take its chain place on the shortest
-       chain (chain 3), apart from the twin that gives it clock, reset and
-       scan enable, or take a twin on that chain. The patch log must print
-       the chain and its new length.
-     - ``make LEVEL=aenc scan-shift`` on the patched ``final.v`` (fails), which
-       ``make signoff`` runs
+     - Fixed in the RTL. Every clock leaf near the fold already drives
+       eight flip-flops, the Liberty limit, so a new register there needs a
+       new leaf. The fold's half is now decoded from ``step_q`` (bit 7 of
+       step - 8), ``fold_high_q`` is gone, and the chains keep release 1.4's
+       lengths.
+     - ``make LEVEL=aenc scan-shift`` and ``scan-reset`` on R17's
+       ``final.v`` (``make signoff``)
    * - R32
      - medium
      - The plan says the equivalence check fails when ``PATCH_REGISTERS``
@@ -360,23 +363,25 @@ change before release.
        signoff`` runs it. Sign-off's equiv holds those inputs at 0 and passes
        with 4,205 of 4,205 registers. Neither check has been seen to fail on
        a patch with a register left out.
-     - Open. The chip's equivalence must hold the partition's scan inputs
-       at 0 as sign-off does (``EQ_CONSTANTS`` and the equivalence script in
-       tools/). A patch with one register left out (``tbl_addr_q``, say)
-       must be run once to see both checks fail, and the plan must name the
-       check that catches it.
-     - sign-off equiv (passes). The failing run with a register left out is
-       not made.
+     - Fixed as a chain of two proofs. The equivalence check's constants
+       hold only ports, so the chip's check now proves the present RTL's
+       synthesized netlist equal to the RTL, and sign-off's equiv proves the
+       patched layout's netlist equal to that netlist register by register.
+       A patch with ``tbl_addr_q`` left out fails sign-off's equiv (R18,
+       S40), and the plan says which check catches it.
+     - ``make LEVEL=aenc equivalence``; sign-off equiv on R17 (pass, S41) and on
+       R18 (fail, S40)
    * - R33
      - low
      - The ``[frozen]`` table of the chip keeps ``placement`` and
        ``clock_tree``. A functional patch removes cells and adds a clock sink
        by design, so the frozen check fails on the correct patch with 677
        removed cells and ``fold_high_q`` added to the clock tree.
-     - Open. ``placement`` must leave the keep list, and ``clock_tree`` must
-       except the added flip-flop with its reason. That no start cell moved
-       is then shown by the check's ``cells_moved`` figure (0 here).
-     - sign-off frozen check of the patched layout (fails)
+     - Fixed. No flip-flop is added (R31), so the clock tree is kept
+       whole. ``placement`` stays kept, and the cells that the patch takes out
+       are listed under ``except`` by a generated include
+       (signoff/aenc.frozen.toml, scripts/frozen_except.py).
+     - sign-off frozen check of R17, 7 of 7 (S38)
 
 Open weakness
 =============

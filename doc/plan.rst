@@ -903,17 +903,31 @@ brings that routed database to the present RTL, as a functional ECO:
    neighbour (``PATCH_TWINS``) whose clock, reset and scan enable it shares,
    and after which it joins the same scan chain.
 #. flow/common/eco_patch.py takes their input cones from the synthesized
-   netlist of the present RTL, keeps every gate of them that the routed
-   database already has on the same nets, and removes the old cones' cells
-   that nothing else reads.
+   netlist of the present RTL and removes the old cones' cells that nothing
+   else reads. With ``PATCH_REUSE`` on it would keep every gate of the new
+   cones that the routed database already has on the same nets; it is off,
+   because such shared gates can't be resized and sat on the fold's worst
+   path.
 #. flow/common/eco_patch.tcl adds and removes the cells on the routed
-   database, places the new cells in free sites near the cells they connect
-   to while every other cell is locked, and routes only the nets whose pins
-   changed. The hold ECO, fill and the final stage follow.
+   database and places the new cells in free sites near the cells they
+   connect to while every other cell is locked. Synthesis leaves fanout and
+   drive strength to the layout, so the new cells are then repaired
+   (repair_design, and repair_timing aiming at ``PATCH_SETUP_MARGIN`` = 1.5 ns
+   on placement estimates, since sign-off reads the fold paths about 1 ns
+   worse) with every other cell and net dont_touch. Only the nets whose pins
+   changed are routed again, and the stage fails if the routed result misses
+   setup. The hold ECO, fill and the final stage follow.
 
 Sign-off's frozen check compares the result with the routed database that
-the patch starts from. The equivalence check proves the patched netlist equal
-to the RTL, so a register missing from the list fails it.
+the patch starts from, with the removed cells listed by a generated include
+(signoff/aenc.frozen.toml, ``scripts/frozen_except.py``), and
+``make LEVEL=aenc patch_changes`` lists what changed between the two DEFs.
+A register missing from the list fails sign-off's equiv check, which proves
+the patched netlist equal to the present RTL's synthesized netlist register
+by register; the chip's own equivalence check proves that netlist equal to
+the RTL. A new register would need a clock leaf with room, and every leaf
+near the transform drives the Liberty limit of eight flip-flops, so the
+release 1.5 change adds none.
 
 A later functional change adds its registers to ``PATCH_REGISTERS``: the
 patch stage always starts again from the same base and takes every listed
