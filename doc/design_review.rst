@@ -369,7 +369,7 @@ their rows say; the fix column names the run that shows each.
        patched layout's netlist equal to that netlist register by register.
        A patch with ``tbl_addr_q`` left out fails sign-off's equiv (R18,
        S40), and the plan says which check catches it.
-     - ``make LEVEL=aenc equivalence``; sign-off equiv on R17 (pass, S41) and on
+     - ``make LEVEL=aenc equivalence``; sign-off equiv on R17 (pass, S42) and on
        R18 (fail, S40)
    * - R33
      - low

@@ -123,6 +123,30 @@ run's record is the section named in the last column.
                   PASS
    S32     aenc   --release run of R11 at f65d2c5:     +0.611     0       +0.113 (fast)    -         0    -         release-1.4.rst
                   FAIL on the three rows only
+   R12     aenc   release 1.5 patch on R11's routed    -          -       -                -         0    -         eco-1.5.rst
+                  database, no repair, fold_high_q
+   S33     aenc   slack, frozen, equiv, electrical,    -4.056     -79.43  +0.113 (fast)    -         -    -         eco-1.5.rst
+                  clocks of R12: equiv passes
+   R13     aenc   patch repaired, cone gates reused,   -          -       -                -         0    -         eco-1.5.rst
+                  half from step_q, aim 0.5 ns
+   S34     aenc   timing checks of R13                 +0.159     0       +0.113 (fast)    -         -    -         eco-1.5.rst
+   R14     aenc   R13 with the repair aiming at 1.0    -          -       -                -         0    -         eco-1.5.rst
+   S35     aenc   slack, frozen of R14                 +0.164     0       +0.113 (fast)    -         -    -         eco-1.5.rst
+   R15     aenc   R14 with every cone gate new         -          -       -                -         0    -         eco-1.5.rst
+   S36     aenc   slack, frozen, electrical of R15     +0.218     0       +0.113 (fast)    -         -    -         eco-1.5.rst
+   R16     aenc   R15 with both sums of each fold      -          -       -                -         0    -         eco-1.5.rst
+   S37     aenc   slack, frozen, electrical of R16     +0.491     0       +0.113 (fast)    -         -    -         eco-1.5.rst
+   R17     aenc   R16 with the repair aiming at 1.5:   -          -       -                -         0    -         eco-1.5.rst
+                  the layout of release 1.5
+   S38     aenc   slack, frozen, electrical of R17:    +0.510     0       +0.113 (fast)    -         -    -         eco-1.5.rst
+                  all pass
+   S39     aenc   layout and timing groups of R17      -          -       -                -         -    -         eco-1.5.rst
+                  (its DRC and LVS read R16's GDS and
+                  are discarded)
+   R18     aenc   R17's patch with tbl_addr_q left     -          -       -                -         0    -         eco-1.5.rst
+                  out of PATCH_REGISTERS
+   S40     aenc   equiv of R18: fails on               -          -       -                -         -    -         eco-1.5.rst
+                  tbl_addr_q[4] and [5]
    ======  =====  ===================================  =========  ======  ===============  ========  ===  ========  ====================
 
 Utilization is of the rows open to cells (P and R runs) or of the core (S
