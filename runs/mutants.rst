@@ -333,3 +333,129 @@ Mutant 29 differs at the pins only if ``test_mode`` falls in the same cycle
 that ``rst_n`` rises, which the locked bench does not drive. The count falls
 from 25 to 23 through mutant 28's undecided proof and mutant 29, and the row
 stays in signoff/pending.
+
+Release 1.5
+===========
+
+The bench was opened for release 1.5, so every survivor of release 1.4 was
+looked at again for a sequence at the pins. The RTL is still release 1.4's
+(commit e7a4219), so sign-off draws the same 30 and 20 mutants.
+
+Mutant 29
+---------
+
+The record above says that mutant 29 shows at the pins if ``test_mode`` falls
+in the cycle that ``rst_n`` rises. It does not, and no other sequence shows it
+either. The mutant keeps ``u_rst_clk``'s output high while ``test_mode`` is
+high, so a low ``rst_n`` in test mode no longer resets the stages' flip-flops.
+Their outputs then come from the bypass, which passes ``rst_n`` in both
+designs. A stage's flip-flop differs from the unmutated one only from such a
+low ``rst_n`` until the first ``clk`` edge after it rises, when both load
+their input. The synchronizer's own flip-flops are reset by ``rst_n`` itself
+and need two edges to let go, so throughout that interval its output is low.
+If ``test_mode`` falls there, the synchronizer resets the stages at once in
+both designs, and the difference is gone before any stage output selects its
+flip-flop.
+
+We checked this three ways:
+
+* Eight ways out of test mode were run in a copy of the registers run, on the
+  RTL and on a copy with the mutant put into ``u_rst_clk`` alone: ``test_mode``
+  falling 1 ns after ``rst_n`` rises, at the same instant, 1 ns before it,
+  after a pulse of 1 or 2 ns between two edges, and one cycle later. Every pin
+  changed at the same times to the same values in both designs, and every
+  register read the same afterwards.
+* ``tb/mutant29/prove.sh`` compares every output of ``aenc_resets`` fed by
+  the two synchronizers, with ``clk``, ``tdm_bclk``, ``rst_n``, ``test_mode``
+  and both soft reset bits free, from any state with ``rst_n`` low at the
+  start. The soft reset bits come from registers that these outputs reset, so
+  free bits cover every history of the chip.
+
+  .. table:: Proof of mutant 29 (``tb/mutant29/prove.sh``)
+
+     ==========================================  =======================  =======
+     task                                        outcome                  CPU (s)
+     ==========================================  =======================  =======
+     resets, every output of the reset logic     proved (ABC's ``pdr``)   below 1
+     sync, the synchronizer's own output         differs (bmc)            below 1
+     nobypass, the stages without their bypass   differs (bmc)            below 1
+     ==========================================  =======================  =======
+
+* The new test-mode check of the registers run (below) passes on the copy
+  with mutant 29 and in sign-off's mutant run.
+
+An earlier copy put the mutant into the module ``aenc_rst_sync`` and so also
+into the receiver's synchronizer ``u_rst_rx``. That copy fails the new check
+(``ERR`` reads ``TDM_SYNC``), which is how we noticed the mistake. The mutant
+is a netlist fault at the pins: the stages' flip-flops are on the scan
+chains, so the scan reset test, which loads the chains, pulses ``rst_n`` and
+reads them back, is where it can fail. Sign-off's mutant run simulates the
+RTL, so 29 stays a survivor there.
+
+The check added
+---------------
+
+A tester resets the chains with a short ``rst_n`` pulse in test mode while
+``clk`` stands still. The registers run now ends with the same thing at the
+pins: ``CFG``, ``IRQ_EN``, ``CTRL.RUN``, ``ERR.TABLE_BUSY`` and a locked
+receiver, then ``rst_n`` low for 3 ns between two ``clk`` edges in test mode,
+and every register at its reset value once ``test_mode`` has fallen
+(tb/README.rst). The release 1.4 bench passed all three RTL copies below.
+
+.. table:: The test-mode pulse on RTL copies (``tb/run_bench.sh``, registers run)
+
+   ==================================  ===============================================================
+   copy                                first error
+   ==================================  ===============================================================
+   unmutated                           none, BENCH PASS
+   mutant 29 (``u_rst_clk`` only)      none, BENCH PASS
+   ``u_sys_west`` bypass ignores       ``register 00000002 reads 00000001 after rst_n pulsed in test
+   ``rst_n``                           mode, expected 00000000``
+   ``u_sys_east`` bypass ignores       ``register 00000005 reads 00000008 after rst_n pulsed in test
+   ``rst_n``                           mode, expected 00000000``
+   ``u_rst_rx`` bypass ignores         ``register 00000005 reads 00000001 after rst_n pulsed in test
+   ``rst_n``                           mode, expected 00000000``
+   ==================================  ===============================================================
+
+The other survivors
+-------------------
+
+The pulse is the one new route that the open bench gives, since it resets the
+window's handshake with no ``clk`` edge inside the reset. None of the other
+survivors is reached by it or by anything else we found at the pins:
+
+* 5 is proved unable to reach a port (Mutant 5 above).
+* 24 (``meta_q`` of the window's request synchronizer never reset). A probe in
+  a copy of the bench found the receiver's request toggle and ``meta_q`` both
+  at 1 when the pulse falls, so the mutant leaves a standing request behind
+  it. The window takes it as slot 0 of frame 0 with the receiver's reset data,
+  and the first real frame writes the same places again before the transform
+  reads the slot. The registers run passes on the mutant in sign-off's run,
+  and on an RTL copy with the memory rules bound.
+* 10 (resync guard stuck at 1) needs a request from a slot other than 0 right
+  after the window's reset. The receiver is reset by the same pulse and waits
+  for a frame sync, so its first slot is always 0.
+* 12 (credit grant stuck at 1) still only moves the start of bursts by 8 to 12
+  ``clk`` cycles at LANES 2, and the specification fixes no such cycle.
+* 13 (energy write enable stuck at 1) repeats the last band's write with the
+  same value, and the pulse resets the energy unit with everything else.
+* 28 (``u_cap3.capture_q`` never reset) is written on every ``clk`` edge, and
+  the read pipeline's valid bits, which are reset, pass it on only a cycle
+  after a read has written it.
+
+.. table:: Mutant counts, ``signoff run signoff/aenc.toml --only mutants -j 4``
+
+   ============  ============  ============  ==================================
+   bench         chip-wide     control       survivors
+   ============  ============  ============  ==================================
+   release 1.4   23 of 30      18 of 20      5, 10, 12, 13, 24, 28, 29; 90, 93
+   (S30)
+   release 1.5   23 of 30      18 of 20      5, 10, 12, 13, 24, 28, 29; 90, 93
+   (so-mutants,
+   642 s)
+   ============  ============  ============  ==================================
+
+The chip-wide count stays below the bar of 26, and the mutants row stays in
+signoff/pending. Its reason for 29 is wrong and should say that no pin
+sequence reaches the mutant (``tb/mutant29/prove.sh``). signoff/pending is
+not part of this work, so it was left as it is.
