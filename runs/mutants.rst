@@ -409,12 +409,12 @@ and every register at its reset value once ``test_mode`` has fallen
    ==================================  ===============================================================
    unmutated                           none, BENCH PASS
    mutant 29 (``u_rst_clk`` only)      none, BENCH PASS
-   ``u_sys_west`` bypass ignores       ``register 00000002 reads 00000001 after rst_n pulsed in test
-   ``rst_n``                           mode, expected 00000000``
-   ``u_sys_east`` bypass ignores       ``register 00000005 reads 00000008 after rst_n pulsed in test
-   ``rst_n``                           mode, expected 00000000``
-   ``u_rst_rx`` bypass ignores         ``register 00000005 reads 00000001 after rst_n pulsed in test
-   ``rst_n``                           mode, expected 00000000``
+   ``u_sys_west`` bypass ignores       register 00000002 reads 00000001 after rst_n pulsed in test
+   ``rst_n``                           mode, expected 00000000
+   ``u_sys_east`` bypass ignores       register 00000005 reads 00000008 after rst_n pulsed in test
+   ``rst_n``                           mode, expected 00000000
+   ``u_rst_rx`` bypass ignores         register 00000005 reads 00000001 after rst_n pulsed in test
+   ``rst_n``                           mode, expected 00000000
    ==================================  ===============================================================
 
 The other survivors
@@ -445,15 +445,20 @@ survivors is reached by it or by anything else we found at the pins:
 
 .. table:: Mutant counts, ``signoff run signoff/aenc.toml --only mutants -j 4``
 
-   ============  ============  ============  ==================================
-   bench         chip-wide     control       survivors
-   ============  ============  ============  ==================================
-   release 1.4   23 of 30      18 of 20      5, 10, 12, 13, 24, 28, 29; 90, 93
-   (S30)
-   release 1.5   23 of 30      18 of 20      5, 10, 12, 13, 24, 28, 29; 90, 93
-   (so-mutants,
-   642 s)
-   ============  ============  ============  ==================================
+   ======================  ============  ============  ==================================
+   bench and RTL           chip-wide     control       survivors
+   ======================  ============  ============  ==================================
+   release 1.4 (S30)       23 of 30      18 of 20      5, 10, 12, 13, 24, 28, 29; 90, 93
+   release 1.5 bench,      23 of 30      18 of 20      5, 10, 12, 13, 24, 28, 29; 90, 93
+   release 1.4 RTL
+   (so-mutants, 642 s)
+   release 1.5 bench,      23 of 30      18 of 20      5, 10, 12, 13, 24, 28, 29; 90, 93
+   new fold
+   (so-mutants-2, 691 s)
+   ======================  ============  ============  ==================================
+
+The new fold draws the same mutants, with the line numbers of
+rtl/aenc_xform.sv moved, and every verdict is the same.
 
 The chip-wide count stays below the bar of 26, and the mutants row stays in
 signoff/pending. Its reason for 29 is wrong and should say that no pin
