@@ -4,14 +4,18 @@ Bench for release 1.5
 
 Release 1.5 folds a short block as the block-switched pair of A/52 (plan,
 Window and fold), so that its aliasing cancels against long neighbours. The
-model changed first (commit 2f8bafd), then the transform (commit e60ce4e).
+model changed first (commit 2f8bafd), then the transform (commit e60ce4e),
+whose fold later took its half from the step counter (c7c771b) and formed
+both sums before choosing one (9ba8a7a).
 This record covers the bench's side: the expected streams, the runs of the
 new bench on the new RTL, and the cross runs between the two releases, which
 show where the old and the new fold part.
 
-The runs below were made on the bench branch after its rebase on main
-(commit 1f4edb4 underneath), except the two workload runs of the first
-section, which ran before it on release 1.4's RTL. ``tb/run_bench.sh`` runs
+The runs below were made on the bench branch rebased on main with commit
+26f11fd underneath, which holds all three transform commits. The exceptions
+are named: the two workload runs of the first section ran on release 1.4's
+RTL, and the runs marked e60ce4e ran after an earlier rebase, on the first
+transform commit alone. ``tb/run_bench.sh`` runs
 bind the memory and port rules, the ``signoff`` runs do not.
 
 Block switches
@@ -66,32 +70,41 @@ New bench on the new RTL
 
 .. table:: The new bench on the new RTL, every run passing
 
-   ==========  =========================  =============================  =========================
-   run         ``tb/run_bench.sh``        ``tb/run_bench.sh --lanes 4``  sign-off's bench, CPU (s)
-               (build/tb/new_new), s      (build/tb/new_l4), s           (build/so-bench)
-   ==========  =========================  =============================  =========================
-   workload    18.8                       18.6                           18.3
-   tdm         3.0                        3.0                            3.0
-   passes      2.7                        2.2                            2.6
-   steady      3.2                        3.1                            2.9
-   resets      11.2                       10.9                           10.5
-   registers   0.5                        0.6                            0.5
-   total       39.4                       38.5                           37.9
-   ==========  =========================  =============================  =========================
+   ==========  ==============  ==============  ==============  ==============  ==============
+   run         wall s,         wall s,         CPU s,          CPU s,          CPU s,
+               LANES 2         LANES 4         e60ce4e         26f11fd         26f11fd
+               (tb/final)      (tb/final_l4)   (so-bench)      (so-bench-2)    (so-bench-3)
+   ==========  ==============  ==============  ==============  ==============  ==============
+   workload    22.2            17.9            18.3            23.6            20.5
+   tdm         4.7             2.9             3.0             3.4             3.8
+   passes      5.5             2.4             2.6             3.0             3.4
+   steady      3.8             3.0             2.9             4.2             3.2
+   resets      14.2            10.7            10.5            14.9            11.6
+   registers   0.7             0.5             0.5             0.6             0.7
+   total       51.1            37.3            37.9            49.7            43.1
+   ==========  ==============  ==============  ==============  ==============  ==============
 
-``signoff run signoff/aenc.toml --only design,bench -j 4`` passed design (14
-of 14) and bench (11 of 11) with ``bench_turnaround_cycles=8
-bench_block_cycles=13376``. Its CPU seconds are the simulator's own figures
-from the six run logs, under the 40 s aim in this run. They move with the
-machine's load, as tb/README.rst (Simulation cost) explains, so a single run
-does not show that the aim is now met.
+The wall-clock columns come from ``tb/run_bench.sh`` (folders under
+build/tb), the CPU columns from ``signoff run signoff/aenc.toml --only
+design,bench -j 4`` (folders under build). It passed design (14 of 14) and
+bench (11 of 11) each time, with ``bench_turnaround_cycles=8
+bench_block_cycles=13376``. The CPU seconds are the simulator's own figures
+from the six run logs. The simulated cycles of the three sign-off runs are
+the same, yet their totals spread from 37.9 s to 49.7 s with what else ran on
+the machine: so-bench-3 ran at a load average of about 8 on 15 cores from
+other work, so-bench-2 at about 2 to 4. LANES 2's wall-clock column ran
+under the same load. The bench adds 4,080 ``clk`` cycles to the workload
+and 7,767 to the registers run (80,360 against 72,593), about 0.3% of the
+simulated cycles of all six runs, so the 40 s aim is met or missed by the
+machine's load as before and stays a listed miss.
 
 Cross runs
 ==========
 
 The two cross runs were built in scratch trees outside the repository: the
 bench and cases of tag v1.4 on the new RTL, and the new bench and cases on the
-RTL of v1.4. In both copies the bench's error limit was raised from 20 to
+RTL of v1.4. The first was made on e60ce4e and again on 26f11fd with the same
+result to the nanosecond, and the times below hold for both. In both copies the bench's error limit was raised from 20 to
 100,000, and nothing else, so that every failing chunk was printed.
 
 .. table:: Where the cross runs fail (``tb/run_bench.sh``, LANES 2)
@@ -131,27 +144,30 @@ Coverage and mutants
 
 .. table:: Coverage and mutants of the new bench on the new RTL
 
-   ===========================  ==============================  ================================
-   figure                       release 1.4 (S30)               release 1.5
-   ===========================  ==============================  ================================
-   lines                        98.869% (1,835 of 1,856)        98.873% (1,843 of 1,864),
-                                                                build/so-cov
-   branches                     98.72% (771 of 781)             98.723% (773 of 783),
-                                                                build/so-cov
-   chip-wide mutants            23 of 30                        23 of 30, build/so-mutants-2
-   control mutants              18 of 20                        18 of 20, build/so-mutants-2
-   ===========================  ==============================  ================================
+   ===========================  ==========================  ==========================  ==========================
+   figure                       release 1.4 (S30)           e60ce4e                     26f11fd
+   ===========================  ==========================  ==========================  ==========================
+   lines                        98.869% (1,835 of 1,856)    98.873% (1,843 of 1,864),   98.873% (1,843 of 1,864),
+                                                            build/so-cov                build/so-cov-2
+   branches                     98.72% (771 of 781)         98.723% (773 of 783),       98.736% (781 of 791),
+                                                            build/so-cov                build/so-cov-2
+   chip-wide mutants            23 of 30                    23 of 30,                   23 of 30,
+                                                            build/so-mutants-2          build/so-mutants-3
+   control mutants              18 of 20                    18 of 20                    18 of 20
+   ===========================  ==========================  ==========================  ==========================
 
 ``coverage/uncovered.txt`` lists the same eleven places as in S30 and none in
-rtl/aenc_xform.sv, so the new fold's lines are covered. The raw counters show
-both arms of both sign choices in ``fold_sum`` taken: the negated first
-operand 80,256 times and not 59,008, the added second operand 10,624 times
-and not 128,640. The line figure rounds to 98.9%, as S30's did, but it is
-below 98.9% to three places.
+rtl/aenc_xform.sv, so the new fold's lines are covered. In the raw counters
+of so-cov-2 both arms of each sign choice are taken: ``fold_high`` (the
+second half's negated first operand) 5,312 times and not 29,504 at each of
+its two lines, and ``fold_low`` (the first half's added second operand)
+likewise 5,312 and 29,504. The line figure rounds to 98.9%, as S30's did,
+but it is below 98.9% to three places, since the new lines are covered and
+the eleven old places are not.
 
-The mutant run on the new RTL draws the same mutants as on release 1.4's RTL,
-with the line numbers of rtl/aenc_xform.sv moved, and every verdict is the
-same (runs/mutants.rst, Release 1.5).
+The mutant runs on both transform commits draw the same mutants as on
+release 1.4's RTL, with the line numbers of rtl/aenc_xform.sv moved, and
+every verdict is the same (runs/mutants.rst, Release 1.5).
 
 What stays open
 ===============

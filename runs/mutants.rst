@@ -453,12 +453,15 @@ survivors is reached by it or by anything else we found at the pins:
    release 1.4 RTL
    (so-mutants, 642 s)
    release 1.5 bench,      23 of 30      18 of 20      5, 10, 12, 13, 24, 28, 29; 90, 93
-   new fold
+   fold of e60ce4e
    (so-mutants-2, 691 s)
+   release 1.5 bench,      23 of 30      18 of 20      5, 10, 12, 13, 24, 28, 29; 90, 93
+   fold of 9ba8a7a
+   (so-mutants-3, 715 s)
    ======================  ============  ============  ==================================
 
-The new fold draws the same mutants, with the line numbers of
-rtl/aenc_xform.sv moved, and every verdict is the same.
+Both versions of the new fold draw the same mutants, with the line numbers
+of rtl/aenc_xform.sv moved, and every verdict is the same.
 
 The chip-wide count stays below the bar of 26, and the mutants row stays in
 signoff/pending. Its reason for 29 is wrong and should say that no pin
