@@ -198,7 +198,7 @@ INTEG_BUS = $(INTEG_DIR)/bus
 
 # Runs of runs/runs.rst whose reports stand in build/signoff; a new
 # sign-off of either level needs its name here
-INTEG_RUN_aenc ?= S32
+INTEG_RUN_aenc ?= S42
 INTEG_RUN_quant ?= S31
 
 define integ_nets_rule

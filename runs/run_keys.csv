@@ -18,3 +18,6 @@ R11,aenc,b0f1cad,final.def,4165db17dccc9e2b73dc292c03ab72a167dc1a5e12946d2c9a279
 R11,aenc,b0f1cad,final.gds,01426a9a8a53ed69338cb7ec788d83efdba34d406ed78f9840fd184657a3ace1
 S32,aenc,b0f1cad,layout,R11
 S32,aenc,b0f1cad,report.json,9b1cfae78d7790383a36a13e0d9c704ae902da74dcbc3539c910e8a85884ff1a
+R17,aenc,affee61,place.def,8d7eb36cbc1c1e5ca68cbdcab6699f7ca08972242570c4b601a7b0e3bcdb05ef
+R17,aenc,affee61,final.def,e558aeca4e9b7b3220671a6c32b2794a2b8ab95cd2da3fd98ff72e210a453651
+R17,aenc,affee61,final.gds,4a8634d6dc092dc0fec6744366b3f0b1ed07a50fe58b3c1cef0e020148dc1f48

@@ -1,7 +1,7 @@
 name,figure,value
 aenc,bench_block_cycles,13376
 aenc,bench_turnaround_cycles,8
-aenc,cell_area_um2,504971
+aenc,cell_area_um2,510158
 aenc,core_area_um2,4.02476e+06
 aenc,die_area_um2,9.25455e+06
 aenc,excepted_endpoints,572
@@ -11,9 +11,9 @@ aenc,max_delays_ns,11.764
 aenc,multicycles,5
 aenc,period_ns,11.764
 aenc,power_mw,25.006
-aenc,setup_slack_ns,0.610675
-aenc,synth_cells,23463
-aenc,timed_endpoints,27617
+aenc,setup_slack_ns,0.510235
+aenc,synth_cells,23810
+aenc,timed_endpoints,27747
 aenc,wire_length_um,2.81837e+06
 quant,bench_block_cycles,13376
 quant,bench_turnaround_cycles,8
