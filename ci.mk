@@ -108,17 +108,35 @@ include $(ROOT)/integ.mk
 
 # Every level from its sources to GDS, the project's own checks on the final
 # layouts, and each level's whole sign-off. Not part of CI: it takes about an
-# hour and a half. A failed chip sign-off stops it before the integration
-# views, which then run on their own.
-.PHONY: signoff
+# hour and a half. Every step runs even when one before it fails, and the
+# target fails at the end if any did.
+SIGNOFF_STEPS = layouts equivalence reset-x scan-shift scan-reset targets run-quant run-aenc integ
+
+.PHONY: signoff $(SIGNOFF_STEPS:%=signoff-%)
 signoff:
+	@failed=""; for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory signoff-$$step || failed="$$failed $$step"; done; \
+	  if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every step passed"
+
+signoff-layouts:
 	$(CI_ENV) $(MAKE) --no-print-directory LEVEL=quant final abstract
-	$(CI_ENV) $(MAKE) --no-print-directory LEVEL=aenc final patch_changes equivalence
+	$(CI_ENV) $(MAKE) --no-print-directory LEVEL=aenc final patch_changes
+
+signoff-equivalence:
+	$(CI_ENV) $(MAKE) --no-print-directory LEVEL=aenc equivalence
+
+signoff-reset-x:
 	$(CI_ENV) $(MAKE) --no-print-directory reset-x NETLIST=$(ROOT)/build/aenc/final.v PARTITION=$(ROOT)/build/quant/final.v
-	$(CI_ENV) $(MAKE) --no-print-directory LEVEL=aenc scan-shift NETLIST=$(ROOT)/build/aenc/final.v PARTITION=$(ROOT)/build/quant/final.v
-	$(CI_ENV) $(MAKE) --no-print-directory LEVEL=aenc scan-reset NETLIST=$(ROOT)/build/aenc/final.v PARTITION=$(ROOT)/build/quant/final.v
+
+signoff-scan-shift signoff-scan-reset: signoff-%:
+	$(CI_ENV) $(MAKE) --no-print-directory LEVEL=aenc $* NETLIST=$(ROOT)/build/aenc/final.v PARTITION=$(ROOT)/build/quant/final.v
+
+signoff-targets:
 	$(CI_ENV) $(CHECK_TARGETS) quant --def $(ROOT)/build/quant/final.def
 	$(CI_ENV) $(CHECK_TARGETS) aenc --def $(ROOT)/build/aenc/final.def --partition-def quant=$(ROOT)/build/quant/final.def
-	$(CI_ENV) $(SIGNOFF) run $(ROOT)/signoff/quant.toml -j 6
-	$(CI_ENV) $(SIGNOFF) run $(ROOT)/signoff/aenc.toml -j 6
+
+signoff-run-quant signoff-run-aenc: signoff-run-%:
+	$(CI_ENV) $(SIGNOFF) run $(ROOT)/signoff/$*.toml -j 6
+
+signoff-integ:
 	$(CI_ENV) $(MAKE) --no-print-directory integ
