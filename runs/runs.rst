@@ -147,6 +147,16 @@ run's record is the section named in the last column.
                   out of PATCH_REGISTERS
    S40     aenc   equiv of R18: fails on               -          -       -                -         -    -         eco-1.5.rst
                   tbl_addr_q[4] and [5]
+   S41     aenc   drc, lvs, routing, ir, power, rtl    -          -       -                -         -    -         release-1.5.rst
+                  of R17 without the partition's
+                  report: stopped in DRC
+   S42     aenc   --release run of R17 at 164ec84:     +0.510     0       +0.113 (fast)    -         -    -         release-1.5.rst
+                  killed for memory in its DRC, the
+                  last check, beside S44
+   S43     quant  make signoff from a clean checkout   -          -       -                -         -    -         release-1.5.rst
+                  of e011d31 (R8 unchanged)
+   S44     aenc   make signoff from a clean checkout   -          -       -                -         -    -         release-1.5.rst
+                  of e011d31
    ======  =====  ===================================  =========  ======  ===============  ========  ===  ========  ====================
 
 Utilization is of the rows open to cells (P and R runs) or of the core (S
