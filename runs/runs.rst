@@ -153,10 +153,10 @@ run's record is the section named in the last column.
    S42     aenc   --release run of R17 at 164ec84:     +0.510     0       +0.113 (fast)    -         -    -         release-1.5.rst
                   killed for memory in its DRC, the
                   last check, beside S44
-   S43     quant  make signoff from a clean checkout   -          -       -                -         -    -         release-1.5.rst
-                  of e011d31 (R8 unchanged)
-   S44     aenc   make signoff from a clean checkout   -          -       -                -         -    -         release-1.5.rst
-                  of e011d31
+   S43     quant  make signoff from a clean checkout   +1.378     0       +0.133 (fast)    -         0    -         release-1.5.rst
+                  of e011d31 (R8 unchanged): PASS
+   S44     aenc   make signoff from a clean checkout   +0.510     0       +0.113 (fast)    -         0    -         release-1.5.rst
+                  of e011d31: OPEN on the three rows
    ======  =====  ===================================  =========  ======  ===============  ========  ===  ========  ====================
 
 Utilization is of the rows open to cells (P and R runs) or of the core (S
