@@ -51,6 +51,50 @@ for port in ports:
 open(target, "w").write(text)
 PYTHON
 
+# Instance pins held at a constant in both designs, for inputs of a box
+# that the layout rewires (EQ_HELD_PINS) and for outputs of a box that
+# passes a held port on, such as an input pad (EQ_TIED_OUTPUTS). Entries are
+# INSTANCE/PIN=VALUE.
+python3 - in/ref.v in/net.v "${EQ_HELD_PINS:-}" "${EQ_TIED_OUTPUTS:-}" <<'PYTHON'
+import re
+import sys
+
+reference, netlist, held, tied = sys.argv[1:]
+
+
+def connection(text, entry, path):
+    target, _, value = entry.partition("=")
+    instance, _, pin = target.rpartition("/")
+    if not (instance and pin and value):
+        sys.exit(f"eqcheck.sh: entry {entry} is not INSTANCE/PIN=VALUE")
+    starts = [match.end() for match in re.finditer(rf"\\?{re.escape(instance)}\s*\(", text)]
+    if len(starts) != 1:
+        sys.exit(f"eqcheck.sh: {len(starts)} instances {instance} in {path}")
+    found = re.compile(rf"\.{re.escape(pin)}\s*\(").search(text, starts[0])
+    if not found or text.find(";", starts[0]) < found.start():
+        sys.exit(f"eqcheck.sh: {instance} has no pin {pin} in {path}")
+    depth, end = 1, found.end()
+    while depth:
+        depth += {"(": 1, ")": -1}.get(text[end], 0)
+        end += 1
+    return found.end(), end - 1, value
+
+
+for path in (reference, netlist):
+    text = open(path).read()
+    for entry in held.split():
+        start, end, value = connection(text, entry, path)
+        text = text[:start] + value + text[end:]
+    for entry in tied.split():
+        start, end, value = connection(text, entry, path)
+        net = text[start:end].strip()
+        if not net:
+            sys.exit(f"eqcheck.sh: {entry} drives nothing in {path}")
+        close = text.index("endmodule", end)
+        text = text[:start] + text[end:close] + f"  assign {net} = {value};\n" + text[close:]
+    open(path, "w").write(text)
+PYTHON
+
 # Hints from the synthesis of the same sources
 hints=""
 if [ -n "${EQ_HINTS:-}" ] && [ -d "$EQ_HINTS" ]; then
