@@ -13,7 +13,7 @@ include $(ROOT)/flow/$(LEVEL)/config.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all blocks block_finals synth floorplan place cts grt route eco patch patch_changes final clocks checks equivalence abstract route_trial image records ci clean FORCE
+.PHONY: all blocks block_finals source synth floorplan place cts grt route eco patch_base patch patch_changes final clocks checks equivalence abstract route_trial image records ci clean FORCE
 .DEFAULT_GOAL := all
 all: place
 
@@ -40,9 +40,32 @@ corner_libs = $(CELL_LIB_$(1)) $(ADDITIONAL_$(shell echo $(1) | tr a-z A-Z)_LIBS
 
 # Configuration and views that every layout stage reads, a block's abstract
 # among them
-LEVEL_FILES = $(ROOT)/flow/common/config.mk $(ROOT)/flow/$(LEVEL)/config.mk $(ROOT)/tools/tools.mk \
+LEVEL_FILES = $(ROOT)/flow/common/config.mk $(ROOT)/flow/$(LEVEL)/config.mk $(LEVEL_INCLUDES) $(ROOT)/tools/tools.mk \
   $(VIEW_FILES) $(TECH_LEF_FILE) $(CELL_LEF_FILE) $(ADDITIONAL_LEFS) \
   $(call corner_libs,slow) $(call corner_libs,fast)
+
+# Sources of an ECO level (ECO_PATCHES): a copy of the tree's RTL, bench,
+# cases, model and simulation models with the patches applied, and its
+# design description for sign-off. The tree keeps the frozen design.
+
+ifneq ($(ECO_PATCHES),)
+ECO_TREES = rtl tb tests model sim
+ECO_DESIGN := $(BUILD_DIR)/design.json
+SOURCE_PREREQUISITES := $(ECO_DESIGN)
+
+source: $(ECO_DESIGN)
+
+$(STAMPS)/source.sha: FORCE
+	@$(STAMP) $@ $(ECO_PATCHES) $(ROOT)/scripts/eco_source.py $(ROOT)/design.json \
+	  $(shell cd $(ROOT) && find $(ECO_TREES) -type f -not -name '*.pyc' | LC_ALL=C sort)
+
+$(ECO_DESIGN): $(STAMPS)/source.sha
+	@rm -f $@
+	python3 $(ROOT)/scripts/eco_source.py --out $(ECO_SOURCE_DIR) $(ECO_PATCHES:%=--patch %) \
+	  --design-out $@ --flow-config flow/$(LEVEL)/config.mk
+else
+source:
+endif
 
 # Synthesis
 
@@ -76,7 +99,7 @@ $(VIEWS_DIR)/%: $(PLATFORM_DIR)/lib/% $(ROOT)/flow/$(LEVEL)/config.mk
 	@mv $@.tmp $@
 endif
 
-$(SYNTH_DIR)/synth.sha: blocks $(VIEW_FILES) FORCE
+$(SYNTH_DIR)/synth.sha: blocks $(VIEW_FILES) $(SOURCE_PREREQUISITES) FORCE
 	@$(STAMP) $@ $(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) $(SYNTH_LIBS) $(SYNTH_LEFS) \
 	  --setting "$(SYNTH_SETTINGS)"
 
@@ -93,25 +116,6 @@ $(NETLIST): $(SYNTH_DIR)/synth.sha
 $(NETLIST_SDC): $(NETLIST)
 	@cp $(SDC_FILE) $@
 
-# The layout starts from the synthesized netlist, or from a committed one
-# (BASE_NETLIST, gzipped) that a functional ECO later patches to the RTL
-ifneq ($(BASE_NETLIST),)
-LAYOUT_NETLIST := $(BUILD_DIR)/base/$(DESIGN_NAME).v
-LAYOUT_SDC := $(BUILD_DIR)/base/$(DESIGN_NAME).sdc
-LAYOUT_PREREQUISITES := blocks $(VIEW_FILES)
-
-$(LAYOUT_NETLIST): $(BASE_NETLIST)
-	@mkdir -p $(@D)
-	gunzip -c $< > $@.tmp && mv $@.tmp $@
-
-$(LAYOUT_SDC): $(SDC_FILE)
-	@mkdir -p $(@D)
-	@cp $< $@
-else
-LAYOUT_NETLIST := $(NETLIST)
-LAYOUT_SDC := $(NETLIST_SDC)
-endif
-
 # Floorplan: outline, macros, rows, power grid, pin sides and scan flip-flops
 
 # Every file that a level's hooks source or read besides their own, such as
@@ -125,14 +129,14 @@ FLOORPLAN_HOOKS = $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) $(MACRO_PLACEMENT_T
 
 floorplan: $(BUILD_DIR)/floorplan.odb
 
-$(STAMPS)/floorplan.sha: $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_PREREQUISITES) FORCE
-	@$(STAMP) $@ $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(FLOORPLAN_HOOKS) $(LEVEL_FILES) $(ROOT)/flow/common/write_def.tcl \
+$(STAMPS)/floorplan.sha: $(NETLIST) $(NETLIST_SDC) FORCE
+	@$(STAMP) $@ $(NETLIST) $(NETLIST_SDC) $(FLOORPLAN_HOOKS) $(LEVEL_FILES) $(ROOT)/flow/common/write_def.tcl \
 	  --setting "$(TOOL_VERSIONS)"
 
 $(BUILD_DIR)/floorplan.odb: $(STAMPS)/floorplan.sha
 	@mkdir -p $(STOCK_RESULTS)
-	@cp $(LAYOUT_NETLIST) $(STOCK_RESULTS)/1_2_yosys.v
-	@cp $(LAYOUT_SDC) $(STOCK_RESULTS)/1_2_yosys.sdc
+	@cp $(NETLIST) $(STOCK_RESULTS)/1_2_yosys.v
+	@cp $(NETLIST_SDC) $(STOCK_RESULTS)/1_2_yosys.sdc
 	$(call logged,floorplan,$(LEVEL_FLOW) do-1_synth do-floorplan)
 	@grep -h "^Partition\|^Cells\|^Scan" $(LOGS)/floorplan.log || true
 	@cp $(STOCK_RESULTS)/2_floorplan.sdc $(BUILD_DIR)/floorplan.sdc
@@ -304,13 +308,15 @@ $(BUILD_DIR)/eco.odb: $(STAMPS)/eco.sha
 	  STAGE_NETLIST=$(BUILD_DIR)/eco.v $(PNR_RUN) $(ROOT)/flow/common/write_def.tcl)
 	@cp $(ECO_DIR)/eco.odb $@
 
-# Patch: a functional ECO on the routed database, for a level that sets
-# PATCH_REGISTERS. The input cones of the registers whose next state the RTL
-# changed come from the present RTL's synthesized netlist (eco_patch.py),
-# every other cell and wire stays, and the hold ECO then mends the endpoints
-# that the new paths leave under ECO_HOLD_TARGET in each mode.
+# Patch: a functional ECO on the routed database of the frozen design's level
+# (PATCH_BASE_LEVEL, its eco stage), for a level that sets PATCH_REGISTERS.
+# The input cones of the registers whose next state the RTL changed come from
+# this level's synthesized netlist (eco_patch.py), every other cell and wire
+# stays, and the hold ECO then mends the endpoints that the new paths leave
+# under ECO_HOLD_TARGET in each mode.
 
 PATCH_DIR = $(BUILD_DIR)/patch
+PATCH_BASE = $(ROOT)/build/$(PATCH_BASE_LEVEL)
 PATCH_FILES = $(ROOT)/flow/common/eco_patch.py $(ROOT)/flow/common/eco_patch.tcl \
   $(ROOT)/flow/common/eco_hold_pins.tcl $(ROOT)/flow/common/fill_rows.tcl $(ROOT)/flow/common/write_def.tcl
 FINAL_FROM = $(if $(PATCH_REGISTERS),patch,eco)
@@ -322,19 +328,23 @@ PATCH_REUSE ?= off
 
 patch: $(BUILD_DIR)/patch.odb
 
-$(STAMPS)/patch.sha: $(BUILD_DIR)/eco.odb $(NETLIST) FORCE
-	@$(STAMP) $@ $(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco.v $(BUILD_DIR)/eco.sdc $(NETLIST) $(MODE_SDCS) \
+patch_base:
+	@[ -n "$(PATCH_BASE_LEVEL)" ] || { echo "$(LEVEL): no PATCH_BASE_LEVEL"; exit 1; }
+	@$(BLOCK_ENV) $(MAKE) --no-print-directory LEVEL=$(PATCH_BASE_LEVEL) eco
+
+$(STAMPS)/patch.sha: patch_base $(NETLIST) FORCE
+	@$(STAMP) $@ $(PATCH_BASE)/eco.odb $(PATCH_BASE)/eco.v $(PATCH_BASE)/eco.sdc $(NETLIST) $(MODE_SDCS) \
 	  $(PATCH_FILES) $(LEVEL_FILES) --setting "$(PATCH_REGISTERS) $(PATCH_TWINS) $(SCAN_CELLS) $(ECO_HOLD_TARGET) \
 	  $(ECO_HOLD_MOST) $(ECO_HOLD_CELL) $(ECO_ANTENNA_MARGIN) $(ECO_DIODE_CELL) $(PATCH_SETUP_MARGIN) $(PATCH_REUSE) $(TOOL_VERSIONS)"
 
 $(BUILD_DIR)/patch.odb: $(STAMPS)/patch.sha
 	@[ -n "$(PATCH_REGISTERS)" ] || { echo "$(LEVEL): no PATCH_REGISTERS"; exit 1; }
 	@rm -rf $(PATCH_DIR) && mkdir -p $(PATCH_DIR)
-	$(call logged,patch_commands,python3 $(ROOT)/flow/common/eco_patch.py --base $(BUILD_DIR)/eco.v \
+	$(call logged,patch_commands,python3 $(ROOT)/flow/common/eco_patch.py --base $(PATCH_BASE)/eco.v \
 	  --new $(NETLIST) --liberty $(CELL_LIB_slow) --registers $(PATCH_REGISTERS) $(PATCH_TWINS:%=--twin %) \
 	  --scan-cells $(SCAN_CELLS) --reuse $(PATCH_REUSE) --commands $(PATCH_DIR)/commands.tcl --report $(PATCH_DIR)/patch.rpt)
 	@head -n 3 $(PATCH_DIR)/patch.rpt
-	$(call logged,patch,CORNER_LIBS="$(call corner_libs,slow)" STAGE_DB=$(BUILD_DIR)/eco.odb \
+	$(call logged,patch,CORNER_LIBS="$(call corner_libs,slow)" STAGE_DB=$(PATCH_BASE)/eco.odb \
 	  STAGE_OUT=$(PATCH_DIR)/patch.odb PATCH_COMMANDS=$(PATCH_DIR)/commands.tcl PATCH_DRC=$(PATCH_DIR)/drc.rpt \
 	  ECO_ANTENNA_MARGIN=$(ECO_ANTENNA_MARGIN) ECO_DIODE_CELL=$(ECO_DIODE_CELL) PATCH_SDC=$(SDC_FILE) \
 	  PATCH_SETUP_MARGIN=$(PATCH_SETUP_MARGIN) $(PNR_RUN) $(ROOT)/flow/common/eco_patch.tcl)
@@ -345,7 +355,7 @@ $(BUILD_DIR)/patch.odb: $(STAMPS)/patch.sha
 	    > $(LOGS)/patch_hold_$$mode.log 2>&1 || { tail -n 40 $(LOGS)/patch_hold_$$mode.log; echo "$(LEVEL): patch_hold $$mode failed"; exit 1; }; \
 	  grep "^ECO hold" $(LOGS)/patch_hold_$$mode.log; done
 	$(call logged,patch_fill,STAGE_DB=$(PATCH_DIR)/patch.odb $(PNR_RUN) $(ROOT)/flow/common/fill_rows.tcl)
-	@cp $(BUILD_DIR)/eco.sdc $(BUILD_DIR)/patch.sdc
+	@cp $(PATCH_BASE)/eco.sdc $(BUILD_DIR)/patch.sdc
 	$(call logged,patch_def,STAGE_DB=$(PATCH_DIR)/patch.odb STAGE_DEF=$(BUILD_DIR)/patch.def \
 	  STAGE_NETLIST=$(BUILD_DIR)/patch.v $(PNR_RUN) $(ROOT)/flow/common/write_def.tcl)
 	@cp $(PATCH_DIR)/patch.odb $@
@@ -353,7 +363,7 @@ $(BUILD_DIR)/patch.odb: $(STAMPS)/patch.sha
 # What the patch changed against the database that it started from; fails if
 # the die, the pins, the supplies' wiring or a macro changed
 patch_changes: $(BUILD_DIR)/patch.odb
-	python3 $(ROOT)/scripts/def_changes.py $(BUILD_DIR)/eco.def $(BUILD_DIR)/patch.def --nets $(PATCH_DIR)/nets.txt
+	python3 $(ROOT)/scripts/def_changes.py $(PATCH_BASE)/eco.def $(BUILD_DIR)/patch.def --nets $(PATCH_DIR)/nets.txt
 
 # Final: the stock final step writes the database, DEF, netlist and SPEF.
 # The GDS merges the cells', macros' and blocks' layouts into the routed
@@ -367,6 +377,7 @@ $(STAMPS)/final.sha: $(BUILD_DIR)/$(FINAL_FROM).odb FORCE
 	  $(LEVEL_FILES) --setting "$(TOOL_VERSIONS)"
 
 $(BUILD_DIR)/final.odb: $(STAMPS)/final.sha
+	@mkdir -p $(STOCK_RESULTS)
 	@cp $(BUILD_DIR)/$(FINAL_FROM).odb $(STOCK_RESULTS)/5_route.odb
 	@cp $(BUILD_DIR)/$(FINAL_FROM).sdc $(STOCK_RESULTS)/5_route.sdc
 	$(call logged,final,$(LEVEL_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
@@ -490,9 +501,9 @@ equivalence: $(BUILD_DIR)/equivalence/pass
 EQ_NETLIST_FILE = $(if $(filter synth,$(EQ_STAGE)),$(NETLIST),$(BUILD_DIR)/$(EQ_STAGE).v)
 EQ_INPUT = $(if $(filter synth,$(EQ_STAGE)),$(NETLIST),$(BUILD_DIR)/$(EQ_STAGE).odb)
 
-$(STAMPS)/equivalence.sha: $(EQ_INPUT) $(NETLIST) FORCE
+$(STAMPS)/equivalence.sha: $(EQ_INPUT) $(NETLIST) $(SOURCE_PREREQUISITES) FORCE
 	@$(STAMP) $@ $(EQ_NETLIST_FILE) $(RTL_FILES) $(EQUIVALENCE_SCRIPT) \
-	  --setting "$(EQ_CLOCKS) $(EQ_CONSTANTS) $(EQ_REMOVED_PORTS) $(TOOL_VERSIONS)"
+	  --setting "$(EQ_CLOCKS) $(EQ_CONSTANTS) $(EQ_REMOVED_PORTS) $(EQ_HELD_PINS) $(EQ_TIED_OUTPUTS) $(TOOL_VERSIONS)"
 
 $(BUILD_DIR)/equivalence/pass: $(STAMPS)/equivalence.sha
 	@rm -f $@
@@ -500,6 +511,7 @@ $(BUILD_DIR)/equivalence/pass: $(STAMPS)/equivalence.sha
 	  EQ_NETLIST=$(EQ_NETLIST_FILE) EQ_RTL="$(RTL_FILES)" EQ_PARAMETERS="$(SYNTH_PARAMETERS)" \
 	  EQ_BLACKBOXES="$(SYNTH_BLACKBOXES)" EQ_LIBS="$(SYNTH_LIBS)" EQ_HINTS=$(SYNTH_DIR)/stages \
 	  EQ_CLOCKS="$(EQ_CLOCKS)" EQ_CONSTANTS="$(EQ_CONSTANTS)" EQ_REMOVED_PORTS="$(EQ_REMOVED_PORTS)" \
+	  EQ_HELD_PINS="$(EQ_HELD_PINS)" EQ_TIED_OUTPUTS="$(EQ_TIED_OUTPUTS)" \
 	  EQ_THREADS=$(THREADS) $(EQUIVALENCE_RUN))
 	@tail -n 1 $(LOGS)/equivalence.log
 	@touch $@
@@ -577,9 +589,11 @@ $(BUILD_DIR)/%.png: $(STAMPS)/%_image.sha
 
 # Pictures and worst paths kept in runs/, each refused unless its DEF or
 # report is the one that runs/run_keys.csv gives for the run named
-RECORD_LAYOUT_aenc ?= R17
+RECORD_LAYOUT_aenc ?= R11
+RECORD_LAYOUT_aenc_eco ?= R17
 RECORD_LAYOUT_quant ?= R8
-RECORD_SIGNOFF_aenc ?= S42
+RECORD_SIGNOFF_aenc ?= S32
+RECORD_SIGNOFF_aenc_eco ?= S42
 RECORD_SIGNOFF_quant ?= S21
 RECORD_SIGNOFF_DIR ?= $(ROOT)/build/signoff/$(LEVEL)
 RECORDS = $(ROOT)/scripts/run_records.py --keys $(ROOT)/runs/run_keys.csv --level $(LEVEL)
@@ -594,10 +608,10 @@ records: $(BUILD_DIR)/place.rpt
 	$(RECORDS) --run $(RECORD_SIGNOFF_$(LEVEL)) --out $(ROOT)/runs/final_$(LEVEL)_paths.txt signoff-paths \
 	  --signoff $(RECORD_SIGNOFF_DIR)
 
-# The partition through placement, with its checks and equivalence
+# A level through placement, with its checks and equivalence
 
 ci:
-	$(MAKE) --no-print-directory LEVEL=quant place checks equivalence
+	$(MAKE) --no-print-directory LEVEL=$(LEVEL) place checks equivalence
 
 clean:
 	rm -rf $(BUILD_DIR) $(SYNTH_DIR)

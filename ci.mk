@@ -17,6 +17,13 @@ CI_FUNCTION = lock,design,bench,coverage,mutants
 
 CI_STEPS = model signoff-quant signoff-aenc rules reset-x flow-quant early-quant targets-quant scan-quant flow-aenc early-aenc targets-aenc scan-aenc
 
+# The chip is the frozen design with an ECO's patches (LEVEL=aenc_eco), so its
+# steps read the patched copy of the sources and its own layout and sign-off
+# configuration
+CHIP = aenc_eco
+CHIP_SOURCES = $(ROOT)/build/$(CHIP)/source
+CHIP_SOURCE = $(CI_ENV) $(MAKE) --no-print-directory LEVEL=$(CHIP) source
+
 .PHONY: test $(CI_STEPS:%=ci-%)
 
 # Every step runs, and the run fails if any step fails or cannot run. A step
@@ -37,17 +44,25 @@ test:
 # files, and a decoder's reconstruction from its coefficients
 ci-model:
 	@echo "ci: reference model"
-	@$(CI_ENV) timeout $(CI_STEP_LIMIT) python3 $(ROOT)/model/check_model.py --quick
-	@$(CI_ENV) timeout $(CI_STEP_LIMIT) python3 $(ROOT)/model/run_cases.py --check
-	@$(CI_ENV) timeout $(CI_STEP_LIMIT) python3 $(ROOT)/model/check_reconstruction.py
+	@$(CHIP_SOURCE)
+	@$(CI_ENV) timeout $(CI_STEP_LIMIT) python3 $(CHIP_SOURCES)/model/check_model.py --quick
+	@$(CI_ENV) timeout $(CI_STEP_LIMIT) python3 $(CHIP_SOURCES)/model/run_cases.py --check
+	@$(CI_ENV) timeout $(CI_STEP_LIMIT) python3 $(CHIP_SOURCES)/model/check_reconstruction.py
 	@touch $(CI_PASSED)/model
 
 # Sources, testbench and lock
-ci-signoff-quant ci-signoff-aenc: ci-signoff-%:
-	@echo "ci: signoff $(CI_FUNCTION) on $*"
-	@$(CI_ENV) timeout $(CI_STEP_LIMIT) $(SIGNOFF) run $(ROOT)/signoff/$*.toml -j $(CI_CORES) --only $(CI_FUNCTION) \
-	  --out $(CI_DIR)/signoff-$*
-	@touch $(CI_PASSED)/signoff-$*
+ci-signoff-quant:
+	@echo "ci: signoff $(CI_FUNCTION) on quant"
+	@$(CI_ENV) timeout $(CI_STEP_LIMIT) $(SIGNOFF) run $(ROOT)/signoff/quant.toml -j $(CI_CORES) --only $(CI_FUNCTION) \
+	  --out $(CI_DIR)/signoff-quant
+	@touch $(CI_PASSED)/signoff-quant
+
+ci-signoff-aenc:
+	@echo "ci: signoff $(CI_FUNCTION) on $(CHIP)"
+	@$(CHIP_SOURCE)
+	@$(CI_ENV) timeout $(CI_STEP_LIMIT) $(SIGNOFF) run $(ROOT)/signoff/$(CHIP).toml -j $(CI_CORES) --only $(CI_FUNCTION) \
+	  --out $(CI_DIR)/signoff-aenc
+	@touch $(CI_PASSED)/signoff-aenc
 
 # The partition through placement with the flow's checks, and equivalence of
 # the placed netlist with the RTL
@@ -56,19 +71,26 @@ ci-flow-quant:
 	@$(CI_ENV) timeout $(CI_STEP_LIMIT) $(MAKE) --no-print-directory LEVEL=quant ci
 	@touch $(CI_PASSED)/flow-quant
 
-# The chip through placement, on the partition's abstract
+# The chip's present RTL through placement on the partition's abstract, with
+# the flow's checks and equivalence of the placed netlist with the RTL
 ci-flow-aenc: ci-flow-quant
 	@echo "ci: chip flow"
 	@$(CI_ENV) timeout $(CI_STEP_LIMIT) $(MAKE) --no-print-directory LEVEL=quant abstract
-	@$(CI_ENV) timeout $(CI_STEP_LIMIT) $(MAKE) --no-print-directory LEVEL=aenc place
+	@$(CI_ENV) timeout $(CI_STEP_LIMIT) $(MAKE) --no-print-directory LEVEL=$(CHIP) ci
 	@touch $(CI_PASSED)/flow-aenc
 
 # Constraints of each level on its placed layout
-ci-early-quant ci-early-aenc: ci-early-%: ci-flow-%
-	@echo "ci: early signoff on $*"
-	@$(CI_ENV) timeout $(CI_STEP_LIMIT) $(SIGNOFF) run $(ROOT)/signoff/$*.toml -j $(CI_CORES) \
-	  --early $(ROOT)/build/$*/place.def --out $(CI_DIR)/early-$*
-	@touch $(CI_PASSED)/early-$*
+ci-early-quant:
+	@echo "ci: early signoff on quant"
+	@$(CI_ENV) timeout $(CI_STEP_LIMIT) $(SIGNOFF) run $(ROOT)/signoff/quant.toml -j $(CI_CORES) \
+	  --early $(ROOT)/build/quant/place.def --out $(CI_DIR)/early-quant
+	@touch $(CI_PASSED)/early-quant
+
+ci-early-aenc: ci-flow-aenc
+	@echo "ci: early signoff on $(CHIP)"
+	@$(CI_ENV) timeout $(CI_STEP_LIMIT) $(SIGNOFF) run $(ROOT)/signoff/$(CHIP).toml -j $(CI_CORES) \
+	  --early $(ROOT)/build/$(CHIP)/place.def --out $(CI_DIR)/early-aenc
+	@touch $(CI_PASSED)/early-aenc
 
 # Floorplan and scan targets
 ci-targets-quant: ci-flow-quant
@@ -77,31 +99,38 @@ ci-targets-quant: ci-flow-quant
 	@touch $(CI_PASSED)/targets-quant
 
 ci-targets-aenc: ci-flow-aenc
-	@echo "ci: targets of aenc"
-	@$(CI_ENV) $(CHECK_TARGETS) aenc --def $(ROOT)/build/aenc/place.def --partition-def quant=$(ROOT)/build/quant/place.def
+	@echo "ci: targets of $(CHIP)"
+	@$(CI_ENV) $(CHECK_TARGETS) $(CHIP) --def $(ROOT)/build/$(CHIP)/place.def --partition-def quant=$(ROOT)/build/quant/place.def
 	@touch $(CI_PASSED)/targets-aenc
 
 # The memory and unit port rules, which sign-off's bench may not carry since
 # they reach inside the design: the six runs on the RTL with the rules bound
 ci-rules:
 	@echo "ci: bench runs with the memory and unit port rules"
-	@$(CI_ENV) timeout $(CI_STEP_LIMIT) $(ROOT)/tb/run_bench.sh --out $(CI_DIR)/rules
+	@$(CHIP_SOURCE)
+	@$(CI_ENV) timeout $(CI_STEP_LIMIT) $(CHIP_SOURCES)/tb/run_bench.sh --out $(CI_DIR)/rules
 	@touch $(CI_PASSED)/rules
 
 # Four-state reset of the RTL, scan shift through the placed netlists, and at
 # the chip every chain bit reset by rst_n in test mode
 ci-reset-x:
 	@echo "ci: reset from an unknown state"
-	@$(CI_ENV) $(MAKE) --no-print-directory reset-x
+	@$(CHIP_SOURCE)
+	@$(CI_ENV) $(MAKE) --no-print-directory reset-x SIM_SOURCES=$(CHIP_SOURCES)
 	@touch $(CI_PASSED)/reset-x
 
-ci-scan-quant ci-scan-aenc: ci-scan-%: ci-flow-%
-	@echo "ci: scan shift through $*"
-	@$(CI_ENV) $(MAKE) --no-print-directory LEVEL=$* scan-shift NETLIST=$(ROOT)/build/$*/place.v \
-	  $(if $(filter aenc,$*),PARTITION=$(ROOT)/build/quant/place.v)
-	@$(if $(filter aenc,$*),$(CI_ENV) $(MAKE) --no-print-directory LEVEL=aenc scan-reset \
-	  NETLIST=$(ROOT)/build/aenc/place.v PARTITION=$(ROOT)/build/quant/place.v,true)
-	@touch $(CI_PASSED)/scan-$*
+ci-scan-quant: ci-flow-quant
+	@echo "ci: scan shift through quant"
+	@$(CI_ENV) $(MAKE) --no-print-directory LEVEL=quant scan-shift NETLIST=$(ROOT)/build/quant/place.v
+	@touch $(CI_PASSED)/scan-quant
+
+ci-scan-aenc: ci-flow-aenc
+	@echo "ci: scan shift through $(CHIP)"
+	@$(CI_ENV) $(MAKE) --no-print-directory LEVEL=$(CHIP) scan-shift NETLIST=$(ROOT)/build/$(CHIP)/place.v \
+	  PARTITION=$(ROOT)/build/quant/place.v
+	@$(CI_ENV) $(MAKE) --no-print-directory LEVEL=$(CHIP) scan-reset NETLIST=$(ROOT)/build/$(CHIP)/place.v \
+	  PARTITION=$(ROOT)/build/quant/place.v
+	@touch $(CI_PASSED)/scan-aenc
 
 include $(ROOT)/sim.mk
 include $(ROOT)/integ.mk
@@ -120,23 +149,31 @@ signoff:
 
 signoff-layouts:
 	$(CI_ENV) $(MAKE) --no-print-directory LEVEL=quant final abstract
-	$(CI_ENV) $(MAKE) --no-print-directory LEVEL=aenc final patch_changes
+	$(CI_ENV) $(MAKE) --no-print-directory LEVEL=aenc final
+	$(CI_ENV) $(MAKE) --no-print-directory LEVEL=$(CHIP) place final patch_changes
 
+# The present RTL's synthesized netlist, which sign-off's equiv check holds
+# the patched layout to, and its placed netlist
 signoff-equivalence:
-	$(CI_ENV) $(MAKE) --no-print-directory LEVEL=aenc equivalence
+	$(CI_ENV) $(MAKE) --no-print-directory LEVEL=$(CHIP) equivalence EQ_STAGE=synth
+	$(CI_ENV) $(MAKE) --no-print-directory LEVEL=$(CHIP) equivalence
 
 signoff-reset-x:
-	$(CI_ENV) $(MAKE) --no-print-directory reset-x NETLIST=$(ROOT)/build/aenc/final.v PARTITION=$(ROOT)/build/quant/final.v
+	$(CI_ENV) $(MAKE) --no-print-directory reset-x NETLIST=$(ROOT)/build/$(CHIP)/final.v PARTITION=$(ROOT)/build/quant/final.v
 
 signoff-scan-shift signoff-scan-reset: signoff-%:
-	$(CI_ENV) $(MAKE) --no-print-directory LEVEL=aenc $* NETLIST=$(ROOT)/build/aenc/final.v PARTITION=$(ROOT)/build/quant/final.v
+	$(CI_ENV) $(MAKE) --no-print-directory LEVEL=$(CHIP) $* NETLIST=$(ROOT)/build/$(CHIP)/final.v PARTITION=$(ROOT)/build/quant/final.v
 
 signoff-targets:
 	$(CI_ENV) $(CHECK_TARGETS) quant --def $(ROOT)/build/quant/final.def
-	$(CI_ENV) $(CHECK_TARGETS) aenc --def $(ROOT)/build/aenc/final.def --partition-def quant=$(ROOT)/build/quant/final.def
+	$(CI_ENV) $(CHECK_TARGETS) $(CHIP) --def $(ROOT)/build/$(CHIP)/final.def --partition-def quant=$(ROOT)/build/quant/final.def
 
-signoff-run-quant signoff-run-aenc: signoff-run-%:
-	$(CI_ENV) $(SIGNOFF) run $(ROOT)/signoff/$*.toml -j 6
+signoff-run-quant:
+	$(CI_ENV) $(SIGNOFF) run $(ROOT)/signoff/quant.toml -j 6
+
+signoff-run-aenc:
+	$(CI_ENV) $(MAKE) --no-print-directory LEVEL=$(CHIP) source
+	$(CI_ENV) $(SIGNOFF) run $(ROOT)/signoff/$(CHIP).toml -j 6
 
 signoff-integ:
 	$(CI_ENV) $(MAKE) --no-print-directory integ

@@ -5,7 +5,7 @@
 HANDOFF_DIR ?= $(ROOT)/build/handoff
 HANDOFF_WORK ?= $(ROOT)/build/handoff-runs
 
-# The layouts that signoff/aenc.toml and signoff/quant.toml name lie below
+# The layouts that signoff/aenc_eco.toml and signoff/quant.toml name lie below
 # HANDOFF_SOURCE, and the runs' own outputs in INTEG_SIGNOFF_aenc and
 # INTEG_SIGNOFF_quant (integ.mk), with the run names INTEG_RUN_aenc and
 # INTEG_RUN_quant
@@ -19,14 +19,14 @@ bond_list: $(HANDOFF_WORK)/bond_list.rst
 
 $(HANDOFF_WORK)/bond_list.rst: FORCE
 	@mkdir -p $(@D)
-	python3 $(ROOT)/scripts/bond_list.py --def $(HANDOFF_SOURCE)/build/aenc/final.def \
+	python3 $(ROOT)/scripts/bond_list.py --def $(HANDOFF_SOURCE)/build/$(INTEG_CHIP)/final.def \
 	  $(addprefix --lef ,$(INTEG_CHIP_LEFS) $(HANDOFF_ABSTRACT)/aenc_quant.lef) \
 	  --pads $(ROOT)/flow/aenc/pads.tcl --interface $(ROOT)/doc/interface.rst --out $@ --csv $(@D)/bond_list.csv
 
 # Loop turnaround: the workload run on both routed netlists with the kit's
 # cell models, against the bus plan's loop and the sign-off runs' figures
 
-HANDOFF_NETLIST_aenc ?= $(HANDOFF_SOURCE)/build/aenc/final.v
+HANDOFF_NETLIST_aenc ?= $(HANDOFF_SOURCE)/build/$(INTEG_CHIP)/final.v
 HANDOFF_NETLIST_quant ?= $(HANDOFF_SOURCE)/build/quant/final.v
 TURNAROUND_LIMIT ?= 3600
 TURNAROUND = $(HANDOFF_WORK)/turnaround/turnaround.rpt
@@ -48,7 +48,7 @@ $(TURNAROUND): $(HANDOFF_NETLIST_aenc) $(HANDOFF_NETLIST_quant) $(ROOT)/doc/bus_
 
 HANDOFF_CHIP_LEF = $(HANDOFF_WORK)/aenc_chip.lef
 
-$(HANDOFF_CHIP_LEF): $(HANDOFF_SOURCE)/build/aenc/final.def $(ROOT)/scripts/chip_lef.tcl
+$(HANDOFF_CHIP_LEF): $(HANDOFF_SOURCE)/build/$(INTEG_CHIP)/final.def $(ROOT)/scripts/chip_lef.tcl
 	@mkdir -p $(@D)
 	CHIP_LEFS="$(INTEG_CHIP_LEFS) $(HANDOFF_ABSTRACT)/aenc_quant.lef" CHIP_DEF=$< CHIP_LEF=$@ \
 	  $(PNR_RUN) -threads $(THREADS) $(ROOT)/scripts/chip_lef.tcl > $(@D)/chip_lef.log 2>&1 \
@@ -75,7 +75,7 @@ HANDOFF_FILL_quant = Activ,GatPoly,Metal1,Metal2,Metal3,Metal4
 handoff: bus_plan bond_list $(TURNAROUND) $(HANDOFF_CHIP_LEF)
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(addprefix $(HANDOFF_DIR)/,gds lef lib verilog spef sdc doc)
-	cp $(HANDOFF_SOURCE)/build/aenc/final.gds $(HANDOFF_DIR)/gds/aenc_chip.gds
+	cp $(HANDOFF_SOURCE)/build/$(INTEG_CHIP)/final.gds $(HANDOFF_DIR)/gds/aenc_chip.gds
 	cp $(HANDOFF_SOURCE)/build/quant/final.gds $(HANDOFF_DIR)/gds/aenc_quant.gds
 	cp $(HANDOFF_CHIP_LEF) $(HANDOFF_ABSTRACT)/aenc_quant.lef $(HANDOFF_DIR)/lef/
 	$(foreach corner,$(HANDOFF_CORNERS),\
@@ -89,7 +89,7 @@ handoff: bus_plan bond_list $(TURNAROUND) $(HANDOFF_CHIP_LEF)
 	  cp $(ROOT)/constraints/$(level)_$(mode).sdc $(HANDOFF_DIR)/sdc/$(HANDOFF_TOP_$(level))_$(mode).sdc &&)) true
 	cp $(addprefix $(ROOT)/,$(HANDOFF_DOCUMENTS)) $(HANDOFF_WORK)/bond_list.csv $(TURNAROUND) $(HANDOFF_DIR)/doc/
 	python3 $(ROOT)/scripts/handoff_check.py --handoff $(HANDOFF_DIR) --root $(ROOT) --source $(HANDOFF_SOURCE) \
-	  --chip aenc=signoff/aenc.toml,$(INTEG_SIGNOFF_aenc),$(INTEG_RUN_aenc) \
+	  --chip aenc=signoff/$(INTEG_CHIP).toml,$(INTEG_SIGNOFF_aenc),$(INTEG_RUN_aenc) \
 	  --block quant=signoff/quant.toml,$(INTEG_SIGNOFF_quant),$(INTEG_RUN_quant) \
 	  --kit-layers $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
 	  --fill aenc=$(HANDOFF_FILL_aenc) --fill quant=$(HANDOFF_FILL_quant) --seal aenc \

@@ -14,7 +14,10 @@ INTEG_TIMER = timeout $(INTEG_LIMIT) $(PNR_RUN) -threads $(THREADS)
 # Routed layouts and the partition's abstract. These are results of the
 # levels' own flows, so no rule here names a view as a prerequisite: make
 # would then run those flows. The sessions fail on a view they cannot read.
-INTEG_DEF_aenc ?= $(ROOT)/build/aenc/final.def
+# The chip is the frozen design with its ECO (INTEG_CHIP's layout, RTL and
+# sign-off run).
+INTEG_CHIP ?= aenc_eco
+INTEG_DEF_aenc ?= $(ROOT)/build/$(INTEG_CHIP)/final.def
 INTEG_DEF_quant ?= $(ROOT)/build/quant/final.def
 INTEG_ABSTRACT_SOURCE ?= $(ROOT)/build/quant/abstract
 
@@ -55,7 +58,7 @@ INTEG_IO_CORNER_slow = slow_1p08V_3p0V_125C
 INTEG_IO_CORNER_fast = fast_1p32V_3p6V_m40C
 INTEG_IO_CORNER_typ = typ_1p2V_3p3V_25C
 integ_libs = $(CELL_LIB_$(1)) \
-  $(INTEG_SRAMS:%=$(ROOT)/build/aenc/views/RM_IHPSG13_1P_%_c2_bm_bist_$(INTEG_SRAM_CORNER_$(1)).lib) \
+  $(INTEG_SRAMS:%=$(ROOT)/build/$(INTEG_CHIP)/views/RM_IHPSG13_1P_%_c2_bm_bist_$(INTEG_SRAM_CORNER_$(1)).lib) \
   $(PLATFORM_DIR)/lib/sg13g2_io_$(INTEG_IO_CORNER_$(1)).lib
 
 # Parasitics and netlist of each level, from its routed DEF with the flow's
@@ -134,7 +137,7 @@ flat_timing: $(INTEG_DIR)/flat_timing.pass
 $(INTEG_DIR)/flat_timing.pass: $(INTEG_TIMING_REPORTS) $(ROOT)/scripts/flat_timing.py
 	@rm -f $@
 	python3 $(ROOT)/scripts/flat_timing.py --reports $(INTEG_TIMING) --logs $(INTEG_DIR)/logs \
-	  --level quant=$(ROOT)/build/quant/final.rpt --level aenc=$(ROOT)/build/aenc/final.rpt \
+	  --level quant=$(ROOT)/build/quant/final.rpt --level aenc=$(ROOT)/build/$(INTEG_CHIP)/final.rpt \
 	  --out $(INTEG_DIR)/flat_timing.rpt
 	@touch $@
 
@@ -147,7 +150,7 @@ INTEG_IR = $(INTEG_DIR)/ir
 INTEG_IR_ACTIVITY ?= 0.1
 INTEG_IR_PAD_REACH ?= 100
 INTEG_IR_SUPPLY = 1.2
-INTEG_SIGNOFF_aenc ?= $(ROOT)/build/signoff/aenc
+INTEG_SIGNOFF_aenc ?= $(ROOT)/build/signoff/$(INTEG_CHIP)
 INTEG_SIGNOFF_quant ?= $(ROOT)/build/signoff/quant
 
 integ_ir_libs_quant = $(call integ_libs,typ)
@@ -210,9 +213,9 @@ endef
 $(foreach level,aenc quant,$(eval $(call integ_nets_rule,$(level))))
 
 $(INTEG_BUS)/trace.json: $(INTEG_BUS)/aenc_nets.json $(INTEG_BUS)/quant_nets.json $(ROOT)/scripts/bus_plan.py \
-  $(wildcard $(ROOT)/rtl/aenc_*.sv) $(ROOT)/doc/plan.rst
+  $(wildcard $(ROOT)/build/$(INTEG_CHIP)/source/rtl/aenc_*.sv) $(ROOT)/doc/plan.rst
 	python3 $(ROOT)/scripts/bus_plan.py trace --top $(INTEG_BUS)/aenc_nets.json --block $(INTEG_BUS)/quant_nets.json \
-	  --rtl $(ROOT)/rtl --plan $(ROOT)/doc/plan.rst --queries $(INTEG_BUS)/queries.txt --out $@
+	  --rtl $(ROOT)/build/$(INTEG_CHIP)/source/rtl --plan $(ROOT)/doc/plan.rst --queries $(INTEG_BUS)/queries.txt --out $@
 
 $(INTEG_BUS)/slacks.tsv: $(INTEG_BUS)/trace.json $(INTEG_TIMING)/flat_slow.rpt
 	$(call integ_logged,bus_slacks,$(call integ_session,flat,slow) INTEG_REPORT=$(INTEG_BUS)/flat_slow.rpt \

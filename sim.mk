@@ -5,7 +5,11 @@ include $(ROOT)/tools/sim.mk
 VERIF_DIR := $(ROOT)/build/verif
 KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_MODELS ?= kit
-RESET_X_RTL ?= $(ROOT)/rtl/aenc.f
+
+# The RTL's four-state reset runs on the sources under SIM_SOURCES, the
+# tree's own or an ECO's patched copy
+SIM_SOURCES ?= $(ROOT)
+RESET_X_RTL ?= $(SIM_SOURCES)/rtl/aenc.f
 RESET_X_RUN_NS ?= 25000
 RESET_X_LIMIT ?= 600
 SCAN_SHIFT_LIMIT ?= 900
@@ -45,7 +49,7 @@ $(LIBERTY_MODELS): $(CELL_LIBERTY) $(ROOT)/tests/scan/liberty_models.py
 	@python3 $(ROOT)/tests/scan/liberty_models.py $(CELL_LIBERTY) $@
 
 reset-x: $(if $(and $(SIM_NETLIST),$(filter liberty,$(CELL_MODELS))),$(LIBERTY_MODELS))
-	@python3 $(ROOT)/tests/reset_x/run_reset_x.py --simulator "$(FOUR_STATE_RUN)" \
+	@python3 $(SIM_SOURCES)/tests/reset_x/run_reset_x.py --simulator "$(FOUR_STATE_RUN)" \
 	  --out $(VERIF_DIR)/reset_x \
 	  --run-ns $(RESET_X_RUN_NS) --limit $(RESET_X_LIMIT) \
 	  $(if $(SIM_NETLIST),--netlist $(SIM_NETLIST) $(if $(PARTITION),--partition $(PARTITION)) \

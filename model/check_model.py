@@ -95,10 +95,8 @@ def scalar_transform(x, short, table):
     coefficients = [0] * 256
     for half in range(2):
         y = xw[256 * half:256 * half + 256]
-        if half == 0:
-            v = [(y[n] - y[255 - n]) >> 2 for n in range(128)]
-        else:
-            v = [(-y[127 - n] - y[128 + n]) >> 2 for n in range(128)]
+        v = [(-y[191 - n] - y[192 + n]) >> 2 if n < 64 else (y[n - 64] - y[191 - n]) >> 2
+             for n in range(128)]
         s = scalar_dct4(v, table["short_pre"], table["short_post"], lambda m: table["fft"][2 * m])
         for j in range(128):
             coefficients[2 * j + half] = s[j]
@@ -219,12 +217,10 @@ def compare_scalar(result, records):
 
 # Floating-point MDCT
 
-# X[k] = sum of x[n] cos(2 pi (2n + 1)(2k + 1) / 4N + pi (2k + 1)(1 + a) / 4) / N, with
-# N = 2 * size inputs; a = 0 is the long MDCT, a = -1 and +1 the short pair of a block
-def float_mdct(values, size, scale, a=0):
+def float_mdct(values, size, scale):
     n = np.arange(2 * size)[:, None]
     k = np.arange(size)[None, :]
-    basis = np.cos(2 * np.pi * (2 * n + 1) * (2 * k + 1) / (8 * size) + np.pi * (2 * k + 1) * (1 + a) / 4)
+    basis = np.cos(np.pi / size * (n + 0.5 + size / 2) * (k + 0.5))
     return values.astype(np.float64) @ basis / scale
 
 
@@ -235,7 +231,7 @@ def compare_float(windowed, long_coefficients, short_coefficients):
     error = np.abs(long_coefficients - reference).max(axis=1)
     excess.append((error - np.abs(reference).max(axis=1) / 4096 - 4).max())
     for half in range(2):
-        reference = float_mdct(windowed[:, 256 * half:256 * half + 256], 128, 256, 2 * half - 1)
+        reference = float_mdct(windowed[:, 256 * half:256 * half + 256], 128, 256)
         error = np.abs(short_coefficients[:, half::2] - reference).max(axis=1)
         excess.append((error - np.abs(reference).max(axis=1) / 4096 - 4).max())
     return [f"transform {name} exceeds the bound by {value:.1f}"

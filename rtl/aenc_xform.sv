@@ -188,9 +188,6 @@ module aenc_xform (
   logic [47:0] y_q [4];
 
   logic [47:0] product;
-  logic [10:0] fold_step;
-  logic        fold_high;
-  logic        fold_low;
   logic [47:0] top_new;
   logic [47:0] bottom_new;
 
@@ -228,18 +225,14 @@ module aenc_xform (
     return reversed;
   endfunction
 
-  // Window pass: pair k of group k/4 in the order a, b, c, d; returns {new slot, pair}.
-  // A short half reads the long fold's pairs of its half: a, b, c, d are pairs
-  // 63-g, 64+g, 127-g, g in the first half and 127-g, g, 63-g, 64+g in the second.
+  // Window pass: pair k of group k/4 in the order a, b, c, d; returns {new slot, pair}
   function automatic logic [7:0] window_pair(input logic [7:0] k, input logic is_short);
     logic [5:0] group;
     logic [1:0] role;
-    logic [1:0] quarter;
     group = k[7:2];
     role = k[1:0];
-    quarter = role + (group[5] ? 2'd3 : 2'd1);
     if (is_short)
-      return {group[5], quarter, role[0] ? group[4:0] : ~group[4:0]};
+      return {group[5], role[1], role[0], role[0] ? group[4:0] : ~group[4:0]};
     return {role[1], role[0], role[0] ? group : ~group};
   endfunction
 
@@ -281,14 +274,12 @@ module aenc_xform (
     return odd ? word[31:0] : word[63:32];
   endfunction
 
-  // (plus - minus) / 4, with plus negated or minus added on request
+  // (plus - minus) / 4, or (-plus - minus) / 4
   function automatic logic [23:0] fold_sum(input logic [23:0] plus, input logic [23:0] minus,
-                                           input logic negate, input logic add);
+                                           input logic negate);
     logic signed [25:0] first;
-    logic signed [25:0] second;
     first = negate ? -26'(signed'(plus)) : 26'(signed'(plus));
-    second = add ? 26'(signed'(minus)) : -26'(signed'(minus));
-    return 24'((first + second) >>> 2);
+    return 24'((first - 26'(signed'(minus))) >>> 2);
   endfunction
 
   // (left + right) / 2, or (left - right) / 2
@@ -767,12 +758,6 @@ module aenc_xform (
   // ------------------------------------------------------------------
   // Held values
 
-  // A fold in step s takes sample pair s - 8, whose group's top bit is the
-  // short block's half
-  assign fold_step = step_q - 11'd8;
-  assign fold_high = short_q && fold_step[7];
-  assign fold_low = short_q && !fold_step[7];
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_q <= '0;
@@ -789,23 +774,16 @@ module aenc_xform (
       if (keep_pair_q)
         pair_q <= mac_result;
 
-      // z[n].im = (a.odd - b.even) / 4, z[N-1-n].re = (a.even - b.odd) / 4;
-      // a is negated in a short block's second half. Both sums are formed
-      // and the half picks one, since the half is decoded late in the cycle.
+      // z[n].im = (a.odd - b.even) / 4, z[N-1-n].re = (a.even - b.odd) / 4
       if (keep_zn_im_q) begin
-        zn_im_q <= fold_high ? fold_sum(pair_q[47:24], mac_result[23:0], 1'b1, 1'b0)
-                             : fold_sum(pair_q[47:24], mac_result[23:0], 1'b0, 1'b0);
-        zm_re_q <= fold_high ? fold_sum(pair_q[23:0], mac_result[47:24], 1'b1, 1'b0)
-                             : fold_sum(pair_q[23:0], mac_result[47:24], 1'b0, 1'b0);
+        zn_im_q <= fold_sum(pair_q[47:24], mac_result[23:0], 1'b0);
+        zm_re_q <= fold_sum(pair_q[23:0], mac_result[47:24], 1'b0);
       end
 
-      // z[n].re = (-c.odd - d.even) / 4, z[N-1-n].im = (-c.even - d.odd) / 4;
-      // d is added in a short block's first half
+      // z[n].re = (-c.odd - d.even) / 4, z[N-1-n].im = (-c.even - d.odd) / 4
       if (keep_zn_re_q) begin
-        zn_re_q <= fold_low ? fold_sum(pair_q[47:24], mac_result[23:0], 1'b1, 1'b1)
-                            : fold_sum(pair_q[47:24], mac_result[23:0], 1'b1, 1'b0);
-        zm_im_q <= fold_low ? fold_sum(pair_q[23:0], mac_result[47:24], 1'b1, 1'b1)
-                            : fold_sum(pair_q[23:0], mac_result[47:24], 1'b1, 1'b0);
+        zn_re_q <= fold_sum(pair_q[47:24], mac_result[23:0], 1'b1);
+        zm_im_q <= fold_sum(pair_q[23:0], mac_result[47:24], 1'b1);
       end
 
       if (keep_real_q)

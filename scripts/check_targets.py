@@ -812,10 +812,10 @@ def judge_scan(report, targets, library, layout, twins, kept, partition_chains):
                 f"flip-flops without scan: {listing(plain_flops) or 'none'}")
 
 
-def partition_chains(level, all_targets, library, given):
+def partition_chains(targets, all_targets, library, given):
     """Each partition's chain lengths and tails, from its own placed DEF."""
     found = {}
-    for instance, partition in all_targets[level].get("scan", {}).get("partitions", {}).items():
+    for instance, partition in targets.get("scan", {}).get("partitions", {}).items():
         path = ROOT / given.get(partition, all_targets[partition]["def"])
         layout = Layout(path)
         results = trace_level(library, layout, all_targets[partition]["scan"], {})
@@ -860,6 +860,14 @@ def main():
         if options.level not in all_targets:
             raise Unreadable(f"{options.targets} has no targets for {options.level}")
         targets = all_targets[options.level]
+        # An ECO's level holds the frozen design's targets (same_as), with its
+        # own layout, configuration and misses
+        if "same_as" in targets:
+            base = targets["same_as"]
+            if base not in all_targets or "same_as" in all_targets[base]:
+                raise Unreadable(f"{options.level} takes the targets of {base}, which has none of its own")
+            own = {key: value for key, value in targets.items() if key != "same_as"}
+            targets = {key: value for key, value in all_targets[base].items() if key != "misses"} | own
         twins = all_targets["scan_twins"]
 
         names = ["TECH_LEF_FILE", "CELL_LEF_FILE", "ADDITIONAL_LEFS", "MAX_ROUTING_LAYER", "MACRO_PLACE_HALO",
@@ -881,7 +889,7 @@ def main():
         judge_pins(report, targets, layout)
         judge_macros(report, targets, library, layout)
         judge_scan(report, targets, library, layout, twins, set(all_targets["scan_kept"]["masters"]),
-                   partition_chains(options.level, all_targets, library, given))
+                   partition_chains(targets, all_targets, library, given))
         judge_layers(report, targets, settings, library, layout)
     except Unreadable as error:
         print(f"ERROR {options.level}: cannot judge the targets: {error}")

@@ -1,6 +1,6 @@
 # Chip level: files, modes and the cases that follow the implementation
 
-include = ["signoff/aenc.limits.toml", "signoff/aenc.frozen.toml"]
+include = "signoff/aenc.limits.toml"
 design = "design.json"
 
 [files]
@@ -140,4 +140,3 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "in test mode rst_n passes the bypass muxes straight to every reset and is timed at the pins as an input of clk"
-

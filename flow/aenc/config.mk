@@ -17,27 +17,11 @@ SYNTH_PARAMETERS =
 SYNTH_BLACKBOXES = aenc_quant
 LEVEL_BLOCKS = quant
 
-# The layout is release 1.4's netlist (flow/aenc/base), which rebuilds its
-# routed layout R11, and the patch stage changes it to the RTL
-BASE_NETLIST = $(PROJECT_ROOT)/flow/aenc/base/aenc_chip.v.gz
-
-# Patch to the present RTL: the registers whose next state the short fold
-# changed, the fold's z values and the sample pair and table word addresses
-PATCH_REGISTERS = 'u_core\.u_xform\.(zn_re_q|zn_im_q|zm_re_q|zm_im_q|rd_pair_q|tbl_addr_q)\[\d+\]'
-PATCH_TWINS =
-SCAN_CELLS = sg13g2_dfrbp_1=sg13g2_sdfrbp_1 sg13g2_dfrbp_2=sg13g2_sdfrbp_2 \
-  sg13g2_dfrbpq_1=sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2=sg13g2_sdfrbpq_2
-
 # Checks: rst_n is asynchronous at the board and bounded by a maximum delay
 # alone, and out_clk is the forwarded clock's own port
 CHECKS_EXEMPT = rst_n out_clk
 
-# Equivalence: the present RTL's synthesized netlist in functional mode,
-# every clock, without the scan outputs. Sign-off's equiv check proves the
-# patched layout's netlist equal to that one. The patched netlist itself can't
-# be compared here, since the check compares the partition's pins and its
-# scan inputs are stitched to the top's chains, and it holds only ports.
-EQ_STAGE = synth
+# Equivalence: functional mode, every clock, without the scan outputs
 EQ_CLOCKS = clk tdm_bclk spi_sclk
 EQ_CONSTANTS = scan_en=0
 EQ_REMOVED_PORTS = scan_out

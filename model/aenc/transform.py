@@ -91,19 +91,10 @@ def long_block(windowed, table):
     return dct4(folded, table["long_pre"], table["long_post"], table["fft"], 1)
 
 
-def short_fold(windowed):
-    """Block-switched pair: the first half as a = -1, the second as a = +1."""
-    first = windowed[..., :256]
-    second = windowed[..., 256:]
-    index = np.arange(128)
-    low = (first[..., index] - first[..., 255 - index]) >> 2
-    high = (-second[..., 127 - index] - second[..., 128 + index]) >> 2
-    return low, high
-
-
 def short_block(windowed, table):
     coefficients = np.empty(windowed.shape[:-1] + (256,), dtype=np.int64)
-    for half, folded in enumerate(short_fold(windowed)):
+    for half in range(2):
+        folded = fold(windowed[..., 256 * half:256 * half + 256], 128)
         coefficients[..., half::2] = dct4(folded, table["short_pre"], table["short_post"],
                                           table["fft"], 2)
     return coefficients
