@@ -114,7 +114,8 @@ emit, 13,376 cycles in all, so the 32 channel-blocks of one block need at most
 12.288 MHz), which at 85 MHz is 453,333 ``clk`` cycles. Below
 428,032 / 5.333 ms = 80.3 MHz, worst-case audio on every channel leaves the
 quantizer further behind with each block, until the transform is still busy
-when the next block is ready. That sets ``ERR.OVERRUN`` and drops the block.
+when the next block is ready. That is an overrun, and the interface gives
+what it does to the stream (Where requests meet).
 For the same reason ``tdm_bclk`` may rise to at most
 85 MHz x 65,536 / 428,032 = 13.0 MHz. The upper limit on ``clk`` is
 the period less the worst setup slack (11.764 - 0.611 ns). The constraints

@@ -181,8 +181,9 @@ ERR
    bit  name            set when
    ===  ==============  ===============================================================
    0    ``TDM_SYNC``    the locked receiver finds ``tdm_fsync`` missing or misplaced
-   2    ``OVERRUN``     a block became ready before the transform had finished the
-                        last one; the new block is dropped
+   2    ``OVERRUN``     a block became ready while the transform was still on the
+                        last one; the new block is dropped and the last one's
+                        unread channels lose their older half (Where requests meet)
    3    ``TABLE_BUSY``  a table write arrived while the engine was not stopped; the
                         write is dropped
    ===  ==============  ===============================================================
@@ -287,8 +288,12 @@ Where requests meet
    packer write and output port read     the port reads first; the packer's word goes one cycle
    of ``u_obuf``                         later from its write buffer; no output changes
    packer and port on one half           the packer waits for the port to finish the half
-   transform and window writer on one    cannot meet; if a block is ready before the transform is
-   slot                                  done, ``ERR.OVERRUN`` and the block is dropped
+   transform and window writer on one    meet only with clocks outside the limits of the
+   slot                                  integration notes (Clocks); the new block is dropped and
+                                         ``ERR.OVERRUN`` set, the channels of the block under
+                                         transform that it has not yet read get a silent older
+                                         half (the channel being read, in part), and the next
+                                         block taken takes the dropped block's place in the frame
    ``rst_n`` during an SPI transfer      the rest of the transfer is ignored; the next transfer
                                          whose ``spi_csn`` falls at least 100 ns after ``rst_n``
                                          rises and after ``spi_csn`` was high is accepted

@@ -102,7 +102,13 @@ ready block, with the slot just filled as the new slot and the one before it
 must have read all 32 channels of a block before the writer starts on its old
 slot, one block period later. If a block becomes ready while the transform is
 still on the previous one, the new block is dropped and ``ERR.OVERRUN`` is
-set.
+set. The writer moves on all the same, to the old slot of the block under
+transform, and clears its filled flag. The channels that the transform has
+not yet read, and in part the one being read, then get a silent older half.
+Masking of those channels' next blocks starts from these energies
+and thresholds. The control keeps its next block index, so the next block
+taken takes the dropped block's place in the frame. This happens only with
+clocks outside the limits of the integration notes.
 
 Read port and timing
 --------------------
