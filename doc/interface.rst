@@ -67,9 +67,11 @@ bits; the last eight bits are ignored. Slot ``s`` of line ``l`` is channel
 After a reset the receiver waits for ``tdm_fsync`` and is then locked. Once
 locked it expects ``tdm_fsync`` high at the first bit of every frame and low
 everywhere else. A missing or misplaced ``tdm_fsync`` sets ``ERR.TDM_SYNC`` and
-drops the frame in progress. A misplaced one is taken as the start of a new
-frame at once; after a missing one the receiver waits for the next. A dropped
-frame is not counted by the window, so the audio simply has a gap.
+drops the frame in progress. A frame counts only once its 256th bit clock is
+sampled, so a misplaced ``tdm_fsync`` in bits 248 to 255 drops it too. A
+misplaced one is taken as the start of a new frame at once; after a missing
+one the receiver waits for the next. A dropped frame is not counted by the
+window, so the audio simply has a gap.
 
 SPI
 ===
@@ -82,7 +84,8 @@ delay leaves too little of a half period.
 
 A transfer starts when ``spi_csn`` falls and ends when it rises. It is a command
 byte, a 16-bit word address (MSB first), and then data in 32-bit words, MSB
-first. The address advances by one after each word.
+first. The address advances by one after each word, from 0xFFFF to 0x0000.
+Between transfers ``spi_csn`` stays high for at least 50 ns.
 
 .. table:: Commands
 
@@ -136,7 +139,7 @@ RW1C bits clear where a one is written.
    =========  ===============  ======  ===========================================
 
 All registers reset to zero on ``rst_n`` only; the soft resets leave them
-alone.
+alone. ``TABLE`` reads the table memory, which no reset clears.
 
 CTRL
 ----
@@ -168,9 +171,11 @@ STATUS
 
 ``BUSY`` is set while a frame is in progress or any stage holds a
 channel-block. ``STOPPED`` is ``RUN`` clear and ``BUSY`` clear, the state in
-which tables may be written. ``TDM_LOCKED`` follows the receiver.
-``BAND_CLEAR`` is set while the band store sweep runs. ``BLOCK`` is the index
-in its frame of the block the packer is on.
+which tables may be written. ``TDM_LOCKED`` follows the receiver. It clears
+at a reset or a missing ``tdm_fsync`` and sets at the next ``tdm_fsync``.
+``BAND_CLEAR`` is set from the start of an encoder reset, also while
+``ENC_RST`` is held, until its sweep ends. ``BLOCK`` is the index in its frame
+of the block the packer is on, and holds its value between frames.
 
 ERR
 ---
@@ -196,12 +201,14 @@ IRQ
 ``IRQ_STATUS.BLOCK`` is set when the output port has sent the last nibble of a
 block's burst, and ``IRQ_STATUS.FRAME`` when that block was block 5 of a frame.
 The event reaches the status register a few ``clk`` cycles after the nibble
-leaves. An encoder reset that takes effect in that interval (``CTRL.ENC_RST``
-set within about six ``clk`` cycles of the last nibble) cancels it, so the
-burst arrives complete with ``out_last`` and neither bit is set. This holds
-for a reset of any length, down to the single ``clk`` cycle that test mode can
-give (plan, Test mode), and once such a reset is over the block no longer
-counts towards ``STATUS.BUSY``.
+leaves. An encoder reset that begins in the update cycle of the last nibble
+(the ``clk`` cycle in which it first stands on ``out_data``) or in one of the
+five ``clk`` cycles after it cancels the event, so the burst arrives complete
+with ``out_last`` and neither bit is set. One that begins earlier cuts the
+burst (Where requests meet), and one that begins later lets both bits set.
+This holds for a reset of any length, down to the single ``clk`` cycle that
+test mode can give (plan, Test mode), and once such a reset is over the block
+no longer counts towards ``STATUS.BUSY``.
 ``irq`` is high while ``IRQ_STATUS & IRQ_EN[1:0]`` is not zero, or while
 ``IRQ_EN.ERR`` and ``err`` are both set.
 

@@ -95,20 +95,21 @@ half, whatever the SRAM held at power-up.
 Block readiness
 ---------------
 
-The writer counts TDM frames. A frame is written when its slot 7 arrives, and
-the count then advances. After the 256th frame of a slot the window reports a
-ready block, with the slot just filled as the new slot and the one before it
-(``(s + 2) mod 3``) as the old slot, and moves to the next slot. The transform
-must have read all 32 channels of a block before the writer starts on its old
-slot, one block period later. If a block becomes ready while the transform is
-still on the previous one, the new block is dropped and ``ERR.OVERRUN`` is
-set. The writer moves on all the same, to the old slot of the block under
-transform, and clears its filled flag. The channels that the transform has
-not yet read, and in part the one being read, then get a silent older half.
-Masking of those channels' next blocks starts from these energies
-and thresholds. The control keeps its next block index, so the next block
-taken takes the dropped block's place in the frame. This happens only with
-clocks outside the limits of the integration notes.
+The writer counts TDM frames. The receiver hands over slot 7 when the frame's
+last bit clock is sampled, and the writer writes it and advances the count.
+After the 256th frame of a slot the window reports a ready block, with the
+slot just filled as the new slot and the one before it (``(s + 2) mod 3``) as
+the old slot, and moves to the next slot. The transform must have read all 32
+channels of a block before the writer starts on its old slot, one block
+period later. If a block becomes ready while the transform is still on the
+previous one, the new block is dropped and ``ERR.OVERRUN`` is set. The writer
+moves on all the same, to the old slot of the block under transform, and
+clears its filled flag. The channels that the transform has not yet read, and
+in part the one being read, then get a silent older half. Masking of those
+channels' next blocks starts from these energies and thresholds. The control
+keeps its next block index, so the next block taken takes the dropped block's
+place in the frame. This happens only with clocks outside the limits of the
+integration notes.
 
 Read port and timing
 --------------------
@@ -456,7 +457,8 @@ Frame format
 ============
 
 A channel's frame is six chunks of 1,024 bits, one per block, 6,144 bits in
-32 ms, so 192 kbit/s. Bit 0 of a chunk is sent first.
+32 ms, so 192 kbit/s. Bit 0 of a chunk is sent first, and every field MSB
+first.
 
 .. table:: Chunk contents
 
@@ -496,8 +498,11 @@ first check zero. ``crc2`` is the register of a second CRC over bits 3,840 to
 frame.
 
 All channels start their frames on the same block. The first block encoded
-after the engine starts is block 0 of frame 0. ``CTRL.RUN`` is looked at only
-when a frame would start: a frame in progress is always finished.
+after the engine starts is block 0 of a frame. ``CTRL.RUN`` is looked at only
+when a frame would start: a frame in progress is always finished. The
+header's frame count is the number of frames begun since the encoder reset,
+so it starts at 0 after ``rst_n`` or ``CTRL.ENC_RST`` and carries on when
+``RUN`` is cleared and set again.
 
 Output buffer and output port
 =============================
