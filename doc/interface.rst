@@ -260,18 +260,27 @@ than the transform, and the packer finishes the last chunk after it.
    =====  ==========================  ================  ==========================
    2      96 (the most)               about 433,800     about 5.10 ms
    4      96                          about 237,200     about 2.79 ms
-   2      6 (the fewest)              about 161,900     about 1.90 ms
+   2      6 (the fewest), short       about 84,700      about 1.00 ms
+          blocks forced
+   2      6, long blocks forced       about 92,900      about 1.09 ms
+   2      6, long blocks chosen by    about 97,800      about 1.15 ms
+          the detector
    =====  ==========================  ================  ==========================
 
-The figures add the plan's stage cycles: about 5,000 for the transform and 400
-for masking of channel 0, ``passes x (256 / LANES + 8) + 320`` for each job of
-the quantizer, and about 350 for the packer. With the fewest passes the
-transform sets the pace, at about 5,000 cycles a channel-block. The slot
-handshake into ``clk`` and the phase of ``out_clk`` add a few ``clk`` cycles of
-spread. Because the transform, masking and packer figures are approximate and
-the passes depend on the audio, the testbench does not check the latency to
-the cycle. Even the worst case stays below one block period (453,333
-cycles).
+With 96 passes the quantizer sets the pace. Its 32 jobs of
+``passes x (256 / LANES + 8) + 320`` cycles take 428,032 cycles at LANES 2 and
+231,424 at LANES 4, and the transform and masking of channel 0 ahead of them
+and the packer's last chunk after them add a few thousand more. With the
+fewest passes the transform sets the pace, at the plan's cycles for one
+channel-block (Stages). Its 32 channel-blocks take 32 x 2,602 = 83,264
+cycles when ``CFG.BLOCK_MODE`` forces short blocks, 32 x 2,858 = 91,456 when
+it forces long ones, and 32 x 3,011 = 96,352 for long blocks that the
+detector chose (silence, for example). The slot hand-over, masking and
+quantizing of channel 31 and the packer add about 1,450. The slot handshake
+into ``clk`` and the phase of ``out_clk`` add a few ``clk`` cycles of spread.
+Because the masking and packer figures are approximate and the passes depend
+on the audio, the testbench does not check the latency to the cycle. Even the
+worst case stays below one block period (453,333 cycles).
 
 Where requests meet
 ===================

@@ -48,7 +48,8 @@ channel-block at a time in each stage, channel 0 first:
    =========  =========================  ==========================================
    stage      units                      cycles for one channel-block
    =========  =========================  ==========================================
-   transform  transient, xform           about 5,000 (limit 14,166)
+   transform  transient, xform           2,858 long or 2,602 short, 153 more
+                                         when the detector runs (limit 14,166)
    masking    mask                       about 400
    quantize   quant                      passes x (256/LANES + 8) + 320
    pack       pack                       about 350
@@ -59,6 +60,15 @@ and stalls when that buffer is full. The quantizer is the slowest stage. At
 LANES = 4 a 96-pass channel-block takes 96 x 72 + 320 = 7,232 cycles, and at
 LANES = 2 it takes 96 x 136 + 320 = 13,376, both under the 14,166 that 32
 channel-blocks in one block period allow.
+
+The transform's count is fixed by its schedule in ``aenc_xform``. A
+channel-block takes two idle cycles while the control starts it, the
+detector's 154 cycles (1 when ``CFG.BLOCK_MODE`` is 1 or 2), and then the
+passes: 266 cycles for the window and fold, 262 for the pre-twiddle, 1,799
+for a long FFT or 1,543 for a short one, at least one cycle of waiting for
+masking and for the last spectrum to leave, 262 for the post-twiddle and 265
+for the spectrum words. That is 2,858 cycles for a long block and 2,602 for a
+short one, and 153 more with the detector.
 
 LANES is 2 or 4. A spectrum read gives four coefficients, and three lanes would
 need a reorder buffer that buys nothing, so LANES = 3 is not built.
