@@ -15,16 +15,20 @@ the quantizer's loop in the bus plan.
 Figures of the current layout
 =============================
 
-Every figure in this table comes from the layouts of release 1.4 (chip R11,
-partition R8), which runs S30 and S32 (chip) and S29 and S31 (partition)
-judged. The bond list and the bus plan are generated from the layout by
-``make handoff``, so their figures follow it by themselves.
+The delivered layout is release 1.5's. The chip is R17, which is release
+1.4's routed layout R11 with the functional patch of the short fold
+(runs/eco-1.5.rst), and the partition is R8, unchanged since release 1.2. The
+patch kept the die, the pins, the supplies' wiring and every macro and pad
+(sign-off's frozen check, S38), so the geometry below was measured on R11 and
+R8 (S30, S29) and holds for R17. The other figures come from the runs of R17
+and R8 named in the table. ``flat`` and ``ir`` are ``make flat_timing`` and
+``make ir_split`` on the layouts of S44 and S43.
 
 .. table:: Layout figures
 
-   ===================================  ===================================  ======
+   ===================================  ===================================  ========
    figure                               value                                run
-   ===================================  ===================================  ======
+   ===================================  ===================================  ========
    die                                  3,090 x 2,995 um                     S30
    core                                 2,414.40 x 2,317.14 um at            R11
                                         (337.92, 340.20) um (sign-off's box
@@ -36,16 +40,24 @@ judged. The bond list and the bus plan are generated from the layout by
    core, kept free)                     2,317.44 to 2,752.32 um and y =
                                         340.20 to 774.90 um
    partition outline                    665.28 x 895.86 um                   S29
-   setup slack, slow corner             +0.611 ns (chip), +1.378 ns          S30, S29
+   setup slack, slow corner             +0.510 ns (chip), +1.378 ns          S42, S43
                                         (partition)
-   hold slack, fast corner              +0.113 ns (chip), +0.133 ns          S30, S29
+   hold slack, fast corner              +0.113 ns (chip), +0.133 ns          S42, S43
                                         (partition)
-   power, workload                      24.9 mW, of which 4.3 mW in the      S30, S29
+   flat timing across the levels        setup +0.510 ns, hold +0.113 ns      flat
+   power, workload                      24.9 mW, of which 4.3 mW in the      S44, S29
                                         partition
-   static IR drop                       0.349% (chip), 0.035% (partition)    S30, S29
-   scan chains                          1,715, 1,715, 1,715 and 1,714        R11
+   static IR drop                       0.350% VDD and 0.231% VSS (chip),    ir
+                                        0.034% VDD and 0.035% VSS
+                                        (partition)
+   scan chains                          1,715, 1,715, 1,715 and 1,714        R17
                                         flip-flops
-   ===================================  ===================================  ======
+   ===================================  ===================================  ========
+
+The bond list and the bus plan are generated from the layout by
+``make handoff``, which has not been run on R17. Both still come from
+release 1.4's runs S32 and S31. The patch changed no pad, pin or macro, so
+the bond list holds for R17.
 
 Pads and supplies
 =================
@@ -100,7 +112,7 @@ Clocks
    clock         nominal        limits
    ============  =============  ========================================================
    ``clk``       85 MHz         at least 80.3 MHz for the throughput and at most
-                 (11.764 ns)    89.6 MHz for timing at the slow corner (S30)
+                 (11.764 ns)    88.8 MHz for timing at the slow corner (S42)
    ``tdm_bclk``  12.288 MHz     256 bit clocks a frame, asynchronous to ``clk``, at
                                 most 13.0 MHz with ``clk`` at 85 MHz
    ``spi_sclk``  up to 10 MHz   mode 0, runs only during a transfer
@@ -115,12 +127,11 @@ emit, 13,376 cycles in all, so the 32 channel-blocks of one block need at most
 428,032 / 5.333 ms = 80.3 MHz, worst-case audio on every channel leaves the
 quantizer further behind with each block, until the transform is still busy
 when the next block is ready. That is an overrun, and the interface gives
-what it does to the stream (Where requests meet).
-For the same reason ``tdm_bclk`` may rise to at most
-85 MHz x 65,536 / 428,032 = 13.0 MHz. The upper limit on ``clk`` is
-the period less the worst setup slack (11.764 - 0.611 ns). The constraints
-allow 0.35 ns of setup and 0.05 ns of hold uncertainty on every clock for jitter
-and skew.
+what it does to the stream (Where requests meet). For the same reason
+``tdm_bclk`` may rise to at most 85 MHz x 65,536 / 428,032 = 13.0 MHz. The
+upper limit on ``clk`` comes from the period less the worst setup slack of
+R17, 1 / (11.764 - 0.510 ns) = 88.86 MHz. The constraints allow 0.35 ns of
+setup and 0.05 ns of hold uncertainty on every clock for jitter and skew.
 
 Starting the encoder
 ====================
@@ -156,7 +167,7 @@ pass to the first of the next, and the bus plan lists its eight register
 stations one cycle each. ``make turnaround`` runs the testbench's workload on
 the routed netlists of both levels with the kit's cell models and fails
 unless it measures the same turnaround as the bus plan's station count and
-the same worst channel-block as the RTL. Every run so far agrees.
+the same worst channel-block as the RTL.
 
 .. table:: Loop figures of the workload
 
@@ -164,11 +175,18 @@ the same worst channel-block as the RTL. Every run so far agrees.
    design simulated                            run          turnaround      worst channel-
                                                             (cycles)        block (cycles)
    ==========================================  ===========  ==============  ===============
-   RTL                                         S30 bench    8               13,376
-   chip's routed netlist, partition's RTL      S30 gatesim  8               13,376
-   partition's routed netlist, chip's RTL      S29 gatesim  8               13,376
-   both routed netlists (layouts of S30, S29)  turnaround   8               13,376
+   RTL                                         S42 bench    8               13,376
+   chip's routed netlist of R11, partition's   S30 gatesim  8               13,376
+   RTL
+   partition's routed netlist (R8), chip's     S29 gatesim  8               13,376
+   RTL
+   both routed netlists (R11, R8)              turnaround   8               13,376
    ==========================================  ===========  ==============  ===============
+
+The three netlist rows are release 1.4's. ``make turnaround`` has not been run
+on R17. Its routed netlist passed sign-off's gate-level simulation (S42), and
+the patch changed only the transform's fold and window addressing, outside
+the loop.
 
 The plan allows at most 8 cycles of turnaround and 14,166 cycles a
 channel-block.
@@ -182,7 +200,7 @@ registers change only in the ``clk`` cycle after ``out_clk`` rises, so
 least 23.5 ns before each rising edge of ``out_clk`` and are held to that
 edge. The receiver samples on the rising edge. This budget was timed from the
 ``out_clk`` pin to the data pins with 10 pF on every output, and passes at all
-three corners (S30). Both ``out_clk`` and the data leave through the same pad
+three corners (S42). Both ``out_clk`` and the data leave through the same pad
 type into the same load, so a difference in board trace delay between them
 adds to or takes from this margin.
 
@@ -206,7 +224,7 @@ none ends on the first stage of a synchronizer.
    item                            value
    ==============================  ===============================================
    chains                          4, of 1,715, 1,715, 1,715 and 1,714 flip-flops
-                                   (6,859 in all, R11)
+                                   (6,859 in all, R17)
    shift clock                     ``clk`` at 20 MHz (50 ns)
    tester budget on scan pins      20% of the shift period at each pin
    one full load or unload         1,715 shifts, 85.75 us
@@ -230,31 +248,33 @@ IR drop
 
 Static drop is budgeted at 3% of each supply rail in all, shared as 2% at the
 chip level and 1% inside the partition, since the two drops add for the
-partition's cells. Sign-off found 0.349% (4.19 mV) on VDD at the chip level at
-the workload's 24.9 mW (S30) and 0.035% (0.42 mV) inside the partition (S29). A
-later die that adds blocks on the same supply pads has to keep its own drop
-at the chip level within the 2% share.
+partition's cells. The IR split found 0.350% (4.20 mV) on VDD at the chip
+level at the workload's 24.9 mW (S44) and at most 0.035% (0.42 mV) inside the
+partition. A later die that adds blocks on the same supply pads has to keep
+its own drop at the chip level within the 2% share.
 
 Known misses and weaknesses
 ===========================
 
-The partition is signed off (S29 from a clean checkout, S31 at release). The
-chip is not: its release run S32 ends SIGNOFF FAIL on the first three items
-below, each a row in signoff/pending.
-``make handoff`` therefore builds the views and reports the chip's verdict as
-not passed.
+The partition is signed off (S43 from a clean checkout, with S29 and S31 of
+the same layout). The chip is not: R17's whole sign-off from a clean checkout,
+S44, ends SIGNOFF OPEN on the first three items below, each a row in
+signoff/pending. Its release run S42 failed on the same three and was killed
+for memory in its last check, DRC, so R17 has no whole release run yet.
+``make handoff`` therefore reports the chip's verdict as not passed.
 
 .. table:: Open items
 
    ===================================  ===========================================================
    item                                 reason
    ===================================  ===========================================================
-   mutants at the chip                  23 of 30 caught against a bar of 26 (S30). One survivor
+   mutants at the chip                  23 of 30 caught against a bar of 26 (S44). One survivor
                                         is proved unable to reach a port, two are caught by the
                                         bench's unit port rules on the RTL but not in sign-off's
                                         flattened netlist, two need resets that the pins cannot
-                                        give, one was proved equal in release 1.3 and one needs
-                                        ``test_mode`` to fall as ``rst_n`` rises
+                                        give, one was proved equal in release 1.3, and one is
+                                        proved to change no output of the reset logic, which
+                                        only ``make scan-reset`` on a netlist shows
                                         (runs/mutants.rst).
    rtl check, ``u_mask.steady_q``       The check pairs the flags of this unpacked array by their
                                         bit in a flattened vector, element 0 at the top, and so
@@ -266,19 +286,22 @@ not passed.
                                         wiring above Metal5. No signal wire lies above Metal5.
                                         This is a fault of the check.
    clock skew                           The tree of ``clk`` spreads 0.351 ns over its registers
-                                        at the slow corner (``make clocks``, layout R11), against
-                                        the 0.20 ns aimed for; the east region arrives early
-                                        (runs/clocks.rst). Timing passes with it at every corner.
+                                        at the slow corner on release 1.4's R11 (``make
+                                        clocks``, not run on R17), against the 0.20 ns aimed
+                                        for; the east region arrives early (runs/clocks.rst).
+                                        Timing passes with it at every corner (S42).
    data slews                           No data limit below the cells' own: 254 data nets exceed
-                                        1.263 ns at the slow corner, up to 2.328 ns (S30's
-                                        parasitics, runs/slews.txt), since a limit of 1.263 ns
-                                        did not route.
+                                        1.263 ns at the slow corner, up to 2.328 ns, on R11
+                                        (S30's parasitics, runs/slews.txt, not measured on R17),
+                                        since a limit of 1.263 ns did not route.
    test-mode encoder reset              The one-cycle encoder reset that test mode gives is
                                         released through fourteen bypass muxes, which no timing
                                         mode checks. Hold ``test_mode`` low for more than one
                                         ``clk`` period.
-   bench run time                       The six bench runs took 47.5 s of processor time in
-                                        sign-off's bench check in S30, against the 40 s aim.
+   bench run time                       The six bench runs took 37.9 to 49.7 s of processor time
+                                        in three runs of sign-off's bench check with the
+                                        machine's load (runs/bench-1.5.rst), against the 40 s
+                                        aim.
    short blocks                         A short block's aliasing does not cancel against the long
                                         blocks beside it, so a decoder cannot rebuild the samples
                                         around a switch exactly. The chip encodes as specified.
@@ -291,8 +314,10 @@ Hand-off views
 layouts and outputs, then checks every view against the run that it comes
 from and writes ``manifest.txt`` beside them with each file's sha256. The run
 names default in integ.mk (``INTEG_RUN_aenc``, ``INTEG_RUN_quant``) to those
-of ``make signoff`` and are given on make's command line for other runs; the
-current views come from the release runs S32 and S31.
+of ``make signoff`` and are given on make's command line for other runs. The
+views have not been built from R17. The last ones came from release 1.4's
+release runs S32 (R11) and S31, so their chip GDS, LEF, netlists and
+parasitics are not the delivered layout's.
 
 .. table:: Views
 
