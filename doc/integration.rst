@@ -302,9 +302,6 @@ for memory in its last check, DRC, so R17 has no whole release run yet.
                                         in three runs of sign-off's bench check with the
                                         machine's load (runs/bench-1.5.rst), against the 40 s
                                         aim.
-   short blocks                         A short block's aliasing does not cancel against the long
-                                        blocks beside it, so a decoder cannot rebuild the samples
-                                        around a switch exactly. The chip encodes as specified.
    ===================================  ===========================================================
 
 Hand-off views
