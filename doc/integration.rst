@@ -294,10 +294,9 @@ for memory in its last check, DRC, so R17 has no whole release run yet.
                                         1.263 ns at the slow corner, up to 2.328 ns, on R11
                                         (S30's parasitics, runs/slews.txt, not measured on R17),
                                         since a limit of 1.263 ns did not route.
-   test-mode encoder reset              The one-cycle encoder reset that test mode gives is
-                                        released through fourteen bypass muxes, which no timing
-                                        mode checks. Hold ``test_mode`` low for more than one
-                                        ``clk`` period.
+   test-mode encoder reset              The encoder reset that test mode gives passes fourteen
+                                        bypass muxes, which no timing mode checks. The interface
+                                        gives the rule for its use (IRQ).
    bench run time                       The six bench runs took 37.9 to 49.7 s of processor time
                                         in three runs of sign-off's bench check with the
                                         machine's load (runs/bench-1.5.rst), against the 40 s

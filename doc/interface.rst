@@ -206,9 +206,13 @@ leaves. An encoder reset that begins in the update cycle of the last nibble
 five ``clk`` cycles after it cancels the event, so the burst arrives complete
 with ``out_last`` and neither bit is set. One that begins earlier cuts the
 burst (Where requests meet), and one that begins later lets both bits set.
-This holds for a reset of any length, down to the single ``clk`` cycle that
-test mode can give (plan, Test mode), and once such a reset is over the block
-no longer counts towards ``STATUS.BUSY``.
+This holds for an encoder reset of any length from ``CTRL.ENC_RST``, and once
+such a reset is over the block no longer counts towards ``STATUS.BUSY``. An
+encoder reset from test mode (plan, Test mode) reaches the regions through
+the reset stages' bypass muxes, which no timing mode checks, so the regions
+may see it a cycle apart. Such a reset must hold ``test_mode`` low for more
+than one ``clk`` period, and it is sure to cancel the event only when it
+begins at least one cycle inside the interval above.
 ``irq`` is high while ``IRQ_STATUS & IRQ_EN[1:0]`` is not zero, or while
 ``IRQ_EN.ERR`` and ``err`` are both set.
 
