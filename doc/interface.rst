@@ -163,8 +163,7 @@ A chunk's block switch bit says which transform made its coefficients: the
 standard for a short one (plan, Transform). A decoder inverts either with the
 same window and overlaps it with its neighbours by 256 samples, and gets the
 samples back across every switch, and also when ``BLOCK_MODE`` changes between
-blocks. Chips of release 1.4 and earlier made a short block's halves as two
-plain 256-point MDCTs, which do not allow this.
+blocks.
 
 STATUS
 ------

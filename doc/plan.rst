@@ -231,9 +231,6 @@ long fold's values in another order (``v_0[n] = v[128 + n]`` and
 ``v_1[n] = v[n]``), so a short block reads the same sample pairs as a long
 one. Each value is still one windowed sample plus or minus another.
 
-Release 1.4 and earlier folded each half as a 256-point MDCT (``a = 0`` on
-each half), whose aliasing does not cancel across a long/short switch.
-
 The shift by two keeps every later value inside 24 bits: the fold gives at most
 2^22 per component, so a complex value is at most 2^22.5 in magnitude, and no
 later step grows a magnitude beyond rounding.
