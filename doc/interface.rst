@@ -67,9 +67,11 @@ bits; the last eight bits are ignored. Slot ``s`` of line ``l`` is channel
 After a reset the receiver waits for ``tdm_fsync`` and is then locked. Once
 locked it expects ``tdm_fsync`` high at the first bit of every frame and low
 everywhere else. A missing or misplaced ``tdm_fsync`` sets ``ERR.TDM_SYNC`` and
-drops the frame in progress. A misplaced one is taken as the start of a new
-frame at once; after a missing one the receiver waits for the next. A dropped
-frame is not counted by the window, so the audio simply has a gap.
+drops the frame in progress. A frame counts only once its 256th bit clock is
+sampled, so a misplaced ``tdm_fsync`` in bits 248 to 255 drops it too. A
+misplaced one is taken as the start of a new frame at once; after a missing
+one the receiver waits for the next. A dropped frame is not counted by the
+window, so the audio simply has a gap.
 
 SPI
 ===
@@ -82,7 +84,8 @@ delay leaves too little of a half period.
 
 A transfer starts when ``spi_csn`` falls and ends when it rises. It is a command
 byte, a 16-bit word address (MSB first), and then data in 32-bit words, MSB
-first. The address advances by one after each word.
+first. The address advances by one after each word, from 0xFFFF to 0x0000.
+Between transfers ``spi_csn`` stays high for at least 50 ns.
 
 .. table:: Commands
 
@@ -136,7 +139,7 @@ RW1C bits clear where a one is written.
    =========  ===============  ======  ===========================================
 
 All registers reset to zero on ``rst_n`` only; the soft resets leave them
-alone.
+alone. ``TABLE`` reads the table memory, which no reset clears.
 
 CTRL
 ----
@@ -160,17 +163,18 @@ A chunk's block switch bit says which transform made its coefficients: the
 standard for a short one (plan, Transform). A decoder inverts either with the
 same window and overlaps it with its neighbours by 256 samples, and gets the
 samples back across every switch, and also when ``BLOCK_MODE`` changes between
-blocks. Chips of release 1.4 and earlier made a short block's halves as two
-plain 256-point MDCTs, which do not allow this.
+blocks.
 
 STATUS
 ------
 
 ``BUSY`` is set while a frame is in progress or any stage holds a
 channel-block. ``STOPPED`` is ``RUN`` clear and ``BUSY`` clear, the state in
-which tables may be written. ``TDM_LOCKED`` follows the receiver.
-``BAND_CLEAR`` is set while the band store sweep runs. ``BLOCK`` is the index
-in its frame of the block the packer is on.
+which tables may be written. ``TDM_LOCKED`` follows the receiver. It clears
+at a reset or a missing ``tdm_fsync`` and sets at the next ``tdm_fsync``.
+``BAND_CLEAR`` is set from the start of an encoder reset, also while
+``ENC_RST`` is held, until its sweep ends. ``BLOCK`` is the index in its frame
+of the block the packer is on, and holds its value between frames.
 
 ERR
 ---
@@ -181,8 +185,9 @@ ERR
    bit  name            set when
    ===  ==============  ===============================================================
    0    ``TDM_SYNC``    the locked receiver finds ``tdm_fsync`` missing or misplaced
-   2    ``OVERRUN``     a block became ready before the transform had finished the
-                        last one; the new block is dropped
+   2    ``OVERRUN``     a block became ready while the transform was still on the
+                        last one; the new block is dropped and the last one's
+                        unread channels lose their older half (Where requests meet)
    3    ``TABLE_BUSY``  a table write arrived while the engine was not stopped; the
                         write is dropped
    ===  ==============  ===============================================================
@@ -195,12 +200,18 @@ IRQ
 ``IRQ_STATUS.BLOCK`` is set when the output port has sent the last nibble of a
 block's burst, and ``IRQ_STATUS.FRAME`` when that block was block 5 of a frame.
 The event reaches the status register a few ``clk`` cycles after the nibble
-leaves. An encoder reset that takes effect in that interval (``CTRL.ENC_RST``
-set within about six ``clk`` cycles of the last nibble) cancels it, so the
-burst arrives complete with ``out_last`` and neither bit is set. This holds
-for a reset of any length, down to the single ``clk`` cycle that test mode can
-give (plan, Test mode), and once such a reset is over the block no longer
-counts towards ``STATUS.BUSY``.
+leaves. An encoder reset that begins in the update cycle of the last nibble
+(the ``clk`` cycle in which it first stands on ``out_data``) or in one of the
+five ``clk`` cycles after it cancels the event, so the burst arrives complete
+with ``out_last`` and neither bit is set. One that begins earlier cuts the
+burst (Where requests meet), and one that begins later lets both bits set.
+This holds for an encoder reset of any length from ``CTRL.ENC_RST``, and once
+such a reset is over the block no longer counts towards ``STATUS.BUSY``. An
+encoder reset from test mode (plan, Test mode) reaches the regions through
+the reset stages' bypass muxes, which no timing mode checks, so the regions
+may see it a cycle apart. Such a reset must hold ``test_mode`` low for more
+than one ``clk`` period, and it is sure to cancel the event only when it
+begins at least one cycle inside the interval above.
 ``irq`` is high while ``IRQ_STATUS & IRQ_EN[1:0]`` is not zero, or while
 ``IRQ_EN.ERR`` and ``err`` are both set.
 
@@ -252,18 +263,27 @@ than the transform, and the packer finishes the last chunk after it.
    =====  ==========================  ================  ==========================
    2      96 (the most)               about 433,800     about 5.10 ms
    4      96                          about 237,200     about 2.79 ms
-   2      6 (the fewest)              about 161,900     about 1.90 ms
+   2      6 (the fewest), short       about 84,700      about 1.00 ms
+          blocks forced
+   2      6, long blocks forced       about 92,900      about 1.09 ms
+   2      6, long blocks chosen by    about 97,800      about 1.15 ms
+          the detector
    =====  ==========================  ================  ==========================
 
-The figures add the plan's stage cycles: about 5,000 for the transform and 400
-for masking of channel 0, ``passes x (256 / LANES + 8) + 320`` for each job of
-the quantizer, and about 350 for the packer. With the fewest passes the
-transform sets the pace, at about 5,000 cycles a channel-block. The slot
-handshake into ``clk`` and the phase of ``out_clk`` add a few ``clk`` cycles of
-spread. Because the transform, masking and packer figures are approximate and
-the passes depend on the audio, the testbench does not check the latency to
-the cycle. Even the worst case stays below one block period (453,333
-cycles).
+With 96 passes the quantizer sets the pace. Its 32 jobs of
+``passes x (256 / LANES + 8) + 320`` cycles take 428,032 cycles at LANES 2 and
+231,424 at LANES 4, and the transform and masking of channel 0 ahead of them
+and the packer's last chunk after them add a few thousand more. With the
+fewest passes the transform sets the pace, at the plan's cycles for one
+channel-block (Stages). Its 32 channel-blocks take 32 x 2,602 = 83,264
+cycles when ``CFG.BLOCK_MODE`` forces short blocks, 32 x 2,858 = 91,456 when
+it forces long ones, and 32 x 3,011 = 96,352 for long blocks that the
+detector chose (silence, for example). The slot hand-over, masking and
+quantizing of channel 31 and the packer add about 1,450. The slot handshake
+into ``clk`` and the phase of ``out_clk`` add a few ``clk`` cycles of spread.
+Because the masking and packer figures are approximate and the passes depend
+on the audio, the testbench does not check the latency to the cycle. Even the
+worst case stays below one block period (453,333 cycles).
 
 Where requests meet
 ===================
@@ -287,8 +307,12 @@ Where requests meet
    packer write and output port read     the port reads first; the packer's word goes one cycle
    of ``u_obuf``                         later from its write buffer; no output changes
    packer and port on one half           the packer waits for the port to finish the half
-   transform and window writer on one    cannot meet; if a block is ready before the transform is
-   slot                                  done, ``ERR.OVERRUN`` and the block is dropped
+   transform and window writer on one    meet only with clocks outside the limits of the
+   slot                                  integration notes (Clocks); the new block is dropped and
+                                         ``ERR.OVERRUN`` set, the channels of the block under
+                                         transform that it has not yet read get a silent older
+                                         half (the channel being read, in part), and the next
+                                         block taken takes the dropped block's place in the frame
    ``rst_n`` during an SPI transfer      the rest of the transfer is ignored; the next transfer
                                          whose ``spi_csn`` falls at least 100 ns after ``rst_n``
                                          rises and after ``spi_csn`` was high is accepted

@@ -48,7 +48,8 @@ channel-block at a time in each stage, channel 0 first:
    =========  =========================  ==========================================
    stage      units                      cycles for one channel-block
    =========  =========================  ==========================================
-   transform  transient, xform           about 5,000 (limit 14,166)
+   transform  transient, xform           2,858 long or 2,602 short, 153 more
+                                         when the detector runs (limit 14,166)
    masking    mask                       about 400
    quantize   quant                      passes x (256/LANES + 8) + 320
    pack       pack                       about 350
@@ -59,6 +60,15 @@ and stalls when that buffer is full. The quantizer is the slowest stage. At
 LANES = 4 a 96-pass channel-block takes 96 x 72 + 320 = 7,232 cycles, and at
 LANES = 2 it takes 96 x 136 + 320 = 13,376, both under the 14,166 that 32
 channel-blocks in one block period allow.
+
+The transform's count is fixed by its schedule in ``aenc_xform``. A
+channel-block takes two idle cycles while the control starts it, the
+detector's 154 cycles (1 when ``CFG.BLOCK_MODE`` is 1 or 2), and then the
+passes: 266 cycles for the window and fold, 262 for the pre-twiddle, 1,799
+for a long FFT or 1,543 for a short one, at least one cycle of waiting for
+masking and for the last spectrum to leave, 262 for the post-twiddle and 265
+for the spectrum words. That is 2,858 cycles for a long block and 2,602 for a
+short one, and 153 more with the detector.
 
 LANES is 2 or 4. A spectrum read gives four coefficients, and three lanes would
 need a reorder buffer that buys nothing, so LANES = 3 is not built.
@@ -95,14 +105,21 @@ half, whatever the SRAM held at power-up.
 Block readiness
 ---------------
 
-The writer counts TDM frames. A frame is written when its slot 7 arrives, and
-the count then advances. After the 256th frame of a slot the window reports a
-ready block, with the slot just filled as the new slot and the one before it
-(``(s + 2) mod 3``) as the old slot, and moves to the next slot. The transform
-must have read all 32 channels of a block before the writer starts on its old
-slot, one block period later. If a block becomes ready while the transform is
-still on the previous one, the new block is dropped and ``ERR.OVERRUN`` is
-set.
+The writer counts TDM frames. The receiver hands over slot 7 when the frame's
+last bit clock is sampled, and the writer writes it and advances the count.
+After the 256th frame of a slot the window reports a ready block, with the
+slot just filled as the new slot and the one before it (``(s + 2) mod 3``) as
+the old slot, and moves to the next slot. The transform must have read all 32
+channels of a block before the writer starts on its old slot, one block
+period later. If a block becomes ready while the transform is still on the
+previous one, the new block is dropped and ``ERR.OVERRUN`` is set. The writer
+moves on all the same, to the old slot of the block under transform, and
+clears its filled flag. The channels that the transform has not yet read, and
+in part the one being read, then get a silent older half. Masking of those
+channels' next blocks starts from these energies and thresholds. The control
+keeps its next block index, so the next block taken takes the dropped block's
+place in the frame. This happens only with clocks outside the limits of the
+integration notes.
 
 Read port and timing
 --------------------
@@ -213,9 +230,6 @@ with ``z_h[n] = (v_h[2n], v_h[127 - 2n])`` for ``n = 0..63``. These are the
 long fold's values in another order (``v_0[n] = v[128 + n]`` and
 ``v_1[n] = v[n]``), so a short block reads the same sample pairs as a long
 one. Each value is still one windowed sample plus or minus another.
-
-Release 1.4 and earlier folded each half as a 256-point MDCT (``a = 0`` on
-each half), whose aliasing does not cancel across a long/short switch.
 
 The shift by two keeps every later value inside 24 bits: the fold gives at most
 2^22 per component, so a complex value is at most 2^22.5 in magnitude, and no
@@ -450,7 +464,8 @@ Frame format
 ============
 
 A channel's frame is six chunks of 1,024 bits, one per block, 6,144 bits in
-32 ms, so 192 kbit/s. Bit 0 of a chunk is sent first.
+32 ms, so 192 kbit/s. Bit 0 of a chunk is sent first, and every field MSB
+first.
 
 .. table:: Chunk contents
 
@@ -490,8 +505,11 @@ first check zero. ``crc2`` is the register of a second CRC over bits 3,840 to
 frame.
 
 All channels start their frames on the same block. The first block encoded
-after the engine starts is block 0 of frame 0. ``CTRL.RUN`` is looked at only
-when a frame would start: a frame in progress is always finished.
+after the engine starts is block 0 of a frame. ``CTRL.RUN`` is looked at only
+when a frame would start: a frame in progress is always finished. The
+header's frame count is the number of frames begun since the encoder reset,
+so it starts at 0 after ``rst_n`` or ``CTRL.ENC_RST`` and carries on when
+``RUN`` is cleared and set again.
 
 Output buffer and output port
 =============================
