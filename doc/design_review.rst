@@ -301,7 +301,8 @@ their rows say; the fix column names the run that shows each.
        first half, +1 on the second), the long fold's values in another
        order. ``window_pair()`` reads each half's pairs of the long fold, and
        ``fold_high_q`` picks the signs in ``fold_sum``.
-     - ``python3 model/check_reconstruction.py``: 8 of 8 steps pass, largest
+     - ``check_reconstruction.py`` of the patched model (eco/, CI step
+       ``model``): 8 of 8 steps pass, largest
        error 2,679.6 LSB, and 5 of 8 fail on the model of e7a4219.
        ``tb/run_bench.sh --lanes 4``, all six runs pass.
    * - R29
@@ -350,7 +351,7 @@ their rows say; the fix column names the run that shows each.
        new leaf. The fold's half is now decoded from ``step_q`` (bit 7 of
        step - 8), ``fold_high_q`` is gone, and the chains keep release 1.4's
        lengths.
-     - ``make LEVEL=aenc scan-shift`` and ``scan-reset`` on R17's
+     - ``make LEVEL=aenc_eco scan-shift`` and ``scan-reset`` on R17's
        ``final.v`` (``make signoff``)
    * - R32
      - medium
@@ -368,9 +369,12 @@ their rows say; the fix column names the run that shows each.
        synthesized netlist equal to the RTL, and sign-off's equiv proves the
        patched layout's netlist equal to that netlist register by register.
        A patch with ``tbl_addr_q`` left out fails sign-off's equiv (R18,
-       S40), and the plan says which check catches it.
-     - ``make LEVEL=aenc equivalence``; sign-off equiv on R17 (pass, S42) and on
-       R18 (fail, S40)
+       S40), and the plan says which check catches it. The project's check
+       also holds named box pins, so it proves CI's placed netlist of the
+       patched RTL too.
+     - ``make LEVEL=aenc_eco equivalence`` (placed and, with
+       ``EQ_STAGE=synth``, synthesized netlist); sign-off equiv on R17 (pass,
+       S42) and on R18 (fail, S40)
    * - R33
      - low
      - The ``[frozen]`` table of the chip keeps ``placement`` and
@@ -380,7 +384,7 @@ their rows say; the fix column names the run that shows each.
      - Fixed. No flip-flop is added (R31), so the clock tree is kept
        whole. ``placement`` stays kept, and the cells that the patch takes out
        are listed under ``except`` by a generated include
-       (signoff/aenc.frozen.toml, scripts/frozen_except.py).
+       (signoff/aenc_eco.frozen.toml, scripts/frozen_except.py).
      - sign-off frozen check of R17, 7 of 7 (S38)
 
 Open weakness

@@ -911,48 +911,61 @@ drops add.
 Changes after sign-off
 ======================
 
-From release 1.5 the chip's layout starts from release 1.4's synthesized
-netlist (flow/aenc/base), not from the RTL. The flow rebuilds release 1.4's
-routed layout from it unchanged up to the hold ECO, and the patch stage then
-brings that routed database to the present RTL, as a functional ECO:
+A change after sign-off is a functional ECO on the frozen design. The tree
+keeps the frozen design's RTL, bench cases, model and chip scripts (release
+1.4's), so ``make LEVEL=aenc`` rebuilds its routed database R11. The change
+itself is a patch in eco/ (eco/short_fold.patch, release 1.5's short fold, in
+the RTL, the model, the cases and the bench), and the ECO is its own level,
+``aenc_eco`` (flow/aenc_eco/config.mk, which includes the frozen
+configuration):
 
-#. The registers whose next state the RTL change touches are listed in
-   ``PATCH_REGISTERS`` (flow/aenc/config.mk), and a new register names a
-   neighbour (``PATCH_TWINS``) whose clock, reset and scan enable it shares,
-   and after which it joins the same scan chain.
+#. make applies the patches to a copy of rtl, tb, tests, model and sim
+   (``make LEVEL=aenc_eco source``, scripts/eco_source.py). Synthesis,
+   equivalence, the simulations and CI read the copy, and sign-off reads it
+   through the design description that the step writes beside it.
+#. The registers whose next state the change touches are listed in
+   ``PATCH_REGISTERS``, and a new register names a neighbour
+   (``PATCH_TWINS``) whose clock, reset and scan enable it shares, and after
+   which it joins the same scan chain.
 #. flow/common/eco_patch.py takes their input cones from the synthesized
-   netlist of the present RTL and removes the old cones' cells that nothing
+   netlist of the patched RTL and removes the old cones' cells that nothing
    else reads. With ``PATCH_REUSE`` on it would keep every gate of the new
    cones that the routed database already has on the same nets; it is off,
    because such shared gates can't be resized and sat on the fold's worst
    path.
-#. flow/common/eco_patch.tcl adds and removes the cells on the routed
-   database and places the new cells in free sites near the cells they
-   connect to while every other cell is locked. Synthesis leaves fanout and
-   drive strength to the layout, so the new cells are then repaired
-   (repair_design, and repair_timing aiming at ``PATCH_SETUP_MARGIN`` = 1.5 ns
-   on placement estimates, since sign-off reads the fold paths about 1 ns
-   worse) with every other cell and net dont_touch. Only the nets whose pins
-   changed are routed again, and the stage fails if the routed result misses
-   setup. The hold ECO, fill and the final stage follow.
+#. flow/common/eco_patch.tcl adds and removes the cells on the frozen
+   level's eco-stage database (``PATCH_BASE_LEVEL``) and places the new cells
+   in free sites near the cells they connect to while every other cell is
+   locked. Synthesis leaves fanout and drive strength to the layout, so the
+   new cells are then repaired (repair_design, and repair_timing aiming at
+   ``PATCH_SETUP_MARGIN`` = 1.5 ns on placement estimates, since sign-off
+   reads the fold paths about 1 ns worse) with every other cell and net
+   dont_touch. Only the nets whose pins changed are routed again, and the
+   stage fails if the routed result misses setup. The hold ECO, fill and the
+   final stage follow, which give R17.
 
-Sign-off's frozen check compares the result with the routed database that
-the patch starts from, with the removed cells listed by a generated include
-(signoff/aenc.frozen.toml, ``scripts/frozen_except.py``), and
-``make LEVEL=aenc patch_changes`` lists what changed between the two DEFs.
-A register missing from the list fails sign-off's equiv check, which proves
-the patched netlist equal to the present RTL's synthesized netlist register
-by register; the chip's own equivalence check proves that netlist equal to
-the RTL. A new register would need a clock leaf with room, and every leaf
-near the transform drives the Liberty limit of eight flip-flops, so the
-release 1.5 change adds none.
+The ECO has its own sign-off configuration (signoff/aenc_eco.toml), with the
+chip's limits and a frozen check against the database that the patch starts
+from, whose removed cells a generated include lists
+(signoff/aenc_eco.frozen.toml, ``scripts/frozen_except.py``).
+``make LEVEL=aenc_eco patch_changes`` lists what changed between the two
+DEFs. A register missing from the list fails sign-off's equiv check, which
+proves the patched netlist equal to the patched RTL's synthesized netlist;
+the project's equivalence check proves that netlist equal to the RTL. A new
+register would need a clock leaf with room, and every leaf near the
+transform drives the Liberty limit of eight flip-flops, so the short fold
+adds none.
 
-A later functional change adds its registers to ``PATCH_REGISTERS``: the
-patch stage always starts again from the same base and takes every listed
-cone from the present RTL, so changes add up. A full re-implementation drops
-``BASE_NETLIST``, ``PATCH_REGISTERS`` and the frozen check. The layout then
-starts from the present RTL's synthesis through the same floorplan scripts,
-and its placement and routes are new.
+CI places the patched RTL's synthesis through the same floorplan scripts
+(``make LEVEL=aenc_eco ci``), proves the placed netlist equal to the patched
+RTL, and runs the early sign-off, the target check and the scan tests on that
+placement. The delivered layout is the patched database, not this placement.
+
+A later functional change adds a patch to ``ECO_PATCHES`` and its registers
+to ``PATCH_REGISTERS``: the patch stage always starts again from the frozen
+database and takes every listed cone from the patched RTL, so changes add up.
+A full re-implementation applies the patches to the tree and lays out the
+result as a new frozen design.
 
 Unit boundaries
 ===============
