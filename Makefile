@@ -589,11 +589,9 @@ $(BUILD_DIR)/%.png: $(STAMPS)/%_image.sha
 
 # Pictures and worst paths kept in runs/, each refused unless its DEF or
 # report is the one that runs/run_keys.csv gives for the run named
-RECORD_LAYOUT_aenc ?= R11
-RECORD_LAYOUT_aenc_eco ?= R17
+RECORD_LAYOUT_aenc ?= R17
 RECORD_LAYOUT_quant ?= R8
-RECORD_SIGNOFF_aenc ?= S32
-RECORD_SIGNOFF_aenc_eco ?= S42
+RECORD_SIGNOFF_aenc ?= S42
 RECORD_SIGNOFF_quant ?= S21
 RECORD_SIGNOFF_DIR ?= $(ROOT)/build/signoff/$(LEVEL)
 RECORDS = $(ROOT)/scripts/run_records.py --keys $(ROOT)/runs/run_keys.csv --level $(LEVEL)

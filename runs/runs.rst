@@ -157,6 +157,9 @@ run's record is the section named in the last column.
                   of e011d31 (R8 unchanged): PASS
    S44     aenc   make signoff from a clean checkout   +0.510     0       +0.113 (fast)    -         0    -         release-1.5.rst
                   of e011d31: OPEN on the three rows
+   P13     aenc   CI's placement of the patched RTL    +1.301     0       -0.693 / -0.287  -         -    68.7%     eco-form.rst
+                  through the frozen floorplan
+                  (aenc_eco): equivalent to the RTL
    ======  =====  ===================================  =========  ======  ===============  ========  ===  ========  ====================
 
 Utilization is of the rows open to cells (P and R runs) or of the core (S

@@ -1,0 +1,131 @@
+====================================
+Release 1.5: the ECO in its own form
+====================================
+
+Release 1.5 had changed rtl/ and the cases in place and laid out the chip
+from a committed copy of release 1.4's synthesized netlist. CI therefore
+placed and checked that netlist, never the present RTL: a chip RTL change
+that did not synthesize, place or scan still passed every chip step of
+``make test``.
+
+The tree now holds the frozen design of release 1.4 (RTL, cases, bench,
+model and chip scripts as they were at v1.4), and the short fold is
+eco/short_fold.patch, which make applies to a copy (doc/plan.rst, Changes
+after sign-off). The ECO is the level ``aenc_eco``, with its own sign-off
+configuration signoff/aenc_eco.toml and its own entry in the target check.
+
+Rebuilt layouts
+===============
+
+``make LEVEL=aenc final`` synthesizes the frozen RTL. The netlist equals the
+one that was committed, byte for byte, and the layout is R11 again.
+``make LEVEL=aenc_eco final patch_changes`` then patches R11's eco-stage
+database with the patched RTL's synthesis, and the layout is R17 again.
+
+.. table:: DEFs against the records (sha256, first eight digits)
+
+   =====================  ==========  ==========  ========
+   file                   record      rebuilt     same
+   =====================  ==========  ==========  ========
+   R11 placement          8d7eb36c    8d7eb36c    yes
+   R11 eco.def            4aba8852    4aba8852    yes
+   R11 final.def          4165db17    4165db17    yes
+   R17 final.def          e558aeca    e558aeca    yes
+   =====================  ==========  ==========  ========
+
+The patch report is the same as before: 112 registers, 1,147 cells added,
+742 removed, none moved, 325 nets with new pins, 186 more rerouted, die,
+pins, supply wiring, macros and pads unchanged. scripts/frozen_except.py
+--check finds signoff/aenc_eco.frozen.toml equal to what the patch gives. The
+GDS files differ from the recorded ones only because the stream writer
+stamps the time; the DEFs are the comparison. Each level took about 13.5
+minutes on four threads, the partition 2.3 minutes.
+
+Equivalence of CI's chip placement
+==================================
+
+CI now runs ``make LEVEL=aenc_eco ci``: the patched RTL's synthesis placed
+through the frozen floorplan scripts (P13), the flow's checks, and
+equivalence of the placed netlist with the patched RTL.
+
+The first try failed on every scan flip-flop (4,164 points). ``scan_en``
+reaches the scan multiplexers through its input pad, which the check reads
+as a box, so the constant on the port stopped at the pad, and the stitched
+chains drive the partition's scan inputs where the RTL has the pads. The
+same failure came on the frozen design's own placed netlist against its own
+RTL. tools/eqcheck.sh now holds named box pins in both designs
+(``EQ_TIED_OUTPUTS = u_pad_scan_en/p2c=1'b0``,
+``EQ_HELD_PINS = u_core.u_quant/scan_in=4'b0000``, with the reason in
+flow/aenc_eco/config.mk); an entry that names no instance or pin fails.
+With them the frozen design's placement is proved equal to its own RTL
+(EQUIVALENT, exit 0).
+
+.. table:: Equivalence of a chip placement with the present (patched) RTL
+
+   =========================================  ===================================
+   placed netlist                             verdict
+   =========================================  ===================================
+   CI's placement before (the tree at         NOT-EQUIVALENT, then with the held
+   4a94ab9: release 1.4's netlist)            pins INCONCLUSIVE (exit 2): 100
+                                              points differ, suspects
+                                              ``u_core.u_xform.rd_pair_q[5]``,
+                                              ``[6]`` and the fold's gates
+   CI's placement now (P13, the patched       EQUIVALENT (exit 0), mode replace,
+   RTL's synthesis)                           39 boxes compared at their pins
+   =========================================  ===================================
+
+Only exit 0 passes, so the step fails before and passes after.
+
+Target check of CI's placement
+==============================
+
+The patched RTL's synthesis takes 383,310 um2 against the frozen design's
+380,734 (the fold's two sums), and P13 places 57.4% of the free core against
+the 57% target (R11's placement: 56.8%). R17 takes 61.1% against the 61%
+allowed once routed (R11: 60.6%). Every other item passes (50 of 51). The
+item stands in signoff/pending as ``targets/aenc_eco/utilization/placed``,
+so the check ends ``TARGETS OPEN``.
+
+.. table:: P13 against R11's placement (slow corner, before the clock tree)
+
+   ================  ==========  ==========
+   figure            R11         P13
+   ================  ==========  ==========
+   setup WNS         +1.169 ns   +1.301 ns
+   hold WNS          -0.629 ns   -0.693 ns
+   cells             28,483      28,999
+   cell area         478,374     482,866
+   ================  ==========  ==========
+
+CI's other chip steps on P13 passed by hand before the landing: early
+sign-off (SIGNOFF PARTIAL, 4 passed), scan shift and scan reset through the
+four chains of 1,715, 1,715, 1,715 and 1,714 flip-flops, the model's checks
+and reconstruction (8 of 8), the rules bench (six runs, 70.0 s) and the
+four-state reset of the patched RTL.
+
+CI and make signoff
+===================
+
+CI from a clean clone of ac3f70e with an empty HOME (``.ci/run``), beside a
+``make signoff`` on the same machine, so its time is longer than alone:
+
+.. code-block:: text
+
+   SIGNOFF PARTIAL aenc_eco (not signed off): 3 passed; open: mutants; ...
+   total 48.5 s, 0 failed                                  (rules bench, patched copy)
+   reset-x: pass, reset released at 0.412 us, 2125 clk edges ...
+   [eqcheck] Verdict: EQUIVALENT (exit 0) ... mode replace ...   (chip placement P13)
+   SIGNOFF PARTIAL aenc_eco (not signed off): 3 passed; not applicable: lock, placement; ...   (early)
+   50 passed, 0 failed, 1 open
+   TARGETS OPEN aenc_eco
+   scan-shift: pass, 4 chains of 1714 to 1715 flip-flops, 6859 in all, 2.0 s
+   scan-reset: pass, 6859 flip-flops in 4 chains at their reset values, ...
+   ci: took 2796 s
+   ci: 13 passed, 0 failed
+
+``make signoff`` from a clean clone of ac3f70e with an empty HOME rebuilt
+R8 (final.def 96f05f7b), R11 (eco.def 4aba8852, final.def 4165db17) and R17
+(final.def e558aeca) byte for byte. Equivalence passed on the patched RTL's
+synthesized and placed netlists, and reset from an unknown state, scan shift
+and scan reset passed on R17's netlist. The target check gave
+``TARGETS PASS quant`` and ``TARGETS OPEN aenc_eco`` (the utilization row).
