@@ -812,9 +812,12 @@ def write(arguments):
         except (OSError, ValueError) as problem:
             print(f"bus plan: cannot read the sign-off run {text}: {problem}")
             return 1
-        judged_defs = {name: digest for name, digest in report.get("inputs", {}).items() if name.endswith(".def")}
+        # A run with a frozen check also reads the layout that the change
+        # started from, so the final DEF is the one judged
+        judged_defs = {name: digest for name, digest in report.get("inputs", {}).items()
+                       if name.endswith("/final.def")}
         if len(judged_defs) != 1:
-            failures.append(f"{level}: sign-off run {run} names {len(judged_defs)} DEF files")
+            failures.append(f"{level}: sign-off run {run} names {len(judged_defs)} final DEF files")
             continue
         name, digest = next(iter(judged_defs.items()))
         if digest != used:
