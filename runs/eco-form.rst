@@ -129,3 +129,34 @@ R8 (final.def 96f05f7b), R11 (eco.def 4aba8852, final.def 4165db17) and R17
 synthesized and placed netlists, and reset from an unknown state, scan shift
 and scan reset passed on R17's netlist. The target check gave
 ``TARGETS PASS quant`` and ``TARGETS OPEN aenc_eco`` (the utilization row).
+
+S45, the partition's whole sign-off, passed (28 passed). S46, the ECO's
+configuration on the rebuilt R17, failed only on its record, since
+runs/signoff.csv had no row for the new configuration's name, and was open
+on the three pending rows:
+
+.. code-block:: text
+
+   OPEN  routing      5 of 6 items passed
+   OPEN  rtl          5 of 6 items passed
+   OPEN  mutants      1 of 2 items passed
+           fail all: 76.667 % (at least 85), 23 of 30 caught
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          29 of 29 items passed
+   PASS  frozen       7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  slack        48 of 48 items passed
+   ERROR record       0 of 1 items passed
+           error run: runs/signoff.csv has no row for aenc_eco: run once with --record, and commit it
+   SIGNOFF FAIL aenc_eco (not signed off): 27 passed; failed: record; open: mutants, rtl, routing
+
+Its figures are S44's: setup +0.510 ns (slow), hold +0.113 ns (fast),
+power 24.97 mW, drop 0.350% VDD and 0.232% VSS, 23 of 30 mutants with the
+same survivors. The partition's flat timing over both levels gave setup
++0.510 ns and hold +0.113 ns, and the IR split passed. The bus plan then
+refused the chip's run because it reads two DEF files (the frozen start and
+the final layout); scripts/bus_plan.py now takes the run's final DEF and
+still fails on another layout. make signoff took 6,653 s (111 minutes), beside
+CI for its first 47, and failed on the
+chip's sign-off run and the bus plan.
+

@@ -160,6 +160,12 @@ run's record is the section named in the last column.
    P13     aenc   CI's placement of the patched RTL    +1.301     0       -0.693 / -0.287  -         -    68.7%     eco-form.rst
                   through the frozen floorplan
                   (aenc_eco): equivalent to the RTL
+   S45     quant  make signoff from a clean checkout   +1.378     0       +0.133 (fast)    -         0    -         eco-form.rst
+                  of ac3f70e (R8 unchanged): PASS
+   S46     aenc   make signoff of ac3f70e, the ECO's   +0.510     0       +0.113 (fast)    -         0    -         eco-form.rst
+                  configuration on R17 rebuilt: FAIL
+                  on record (no row for aenc_eco),
+                  open on the three rows
    ======  =====  ===================================  =========  ======  ===============  ========  ===  ========  ====================
 
 Utilization is of the rows open to cells (P and R runs) or of the core (S
