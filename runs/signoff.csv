@@ -15,6 +15,22 @@ aenc,setup_slack_ns,0.510235
 aenc,synth_cells,23810
 aenc,timed_endpoints,27747
 aenc,wire_length_um,2.81837e+06
+aenc_eco,bench_block_cycles,13376
+aenc_eco,bench_turnaround_cycles,8
+aenc_eco,cell_area_um2,510158
+aenc_eco,core_area_um2,4.02476e+06
+aenc_eco,die_area_um2,9.25455e+06
+aenc_eco,excepted_endpoints,572
+aenc_eco,exceptions,19
+aenc_eco,hold_slack_ns,0.112928
+aenc_eco,max_delays_ns,11.764
+aenc_eco,multicycles,5
+aenc_eco,period_ns,11.764
+aenc_eco,power_mw,24.9654
+aenc_eco,setup_slack_ns,0.510235
+aenc_eco,synth_cells,23810
+aenc_eco,timed_endpoints,27747
+aenc_eco,wire_length_um,2.82695e+06
 quant,bench_block_cycles,13376
 quant,bench_turnaround_cycles,8
 quant,cell_area_um2,280697
