@@ -201,8 +201,8 @@ INTEG_BUS = $(INTEG_DIR)/bus
 
 # Runs of runs/runs.rst whose reports stand in build/signoff; a new
 # sign-off of either level needs its name here
-INTEG_RUN_aenc ?= S42
-INTEG_RUN_quant ?= S31
+INTEG_RUN_aenc ?= S50
+INTEG_RUN_quant ?= S45
 
 define integ_nets_rule
 $(INTEG_BUS)/$(1)_nets.json: $(INTEG_LAYOUT_$(1)) $(INTEG_LAYOUT_quant) $(ROOT)/scripts/net_lengths.py
