@@ -33,10 +33,14 @@ TURNAROUND = $(HANDOFF_WORK)/turnaround/turnaround.rpt
 
 turnaround: $(TURNAROUND)
 
+# The bench and cases are the chip's present ones, the ECO's patched copy
+TURNAROUND_SOURCES = $(ROOT)/build/$(INTEG_CHIP)/source
+
 $(TURNAROUND): $(HANDOFF_NETLIST_aenc) $(HANDOFF_NETLIST_quant) $(ROOT)/doc/bus_plan.rst $(ROOT)/scripts/turnaround.py \
-  $(wildcard $(ROOT)/tb/*.sv) | bus_plan
+  $(wildcard $(ROOT)/tb/*.sv) $(wildcard $(ROOT)/eco/*.patch) | bus_plan
 	@mkdir -p $(@D)
-	python3 $(ROOT)/scripts/turnaround.py --simulator "$(FOUR_STATE_RUN)" \
+	@$(BLOCK_ENV) $(MAKE) --no-print-directory LEVEL=$(INTEG_CHIP) source
+	python3 $(ROOT)/scripts/turnaround.py --simulator "$(FOUR_STATE_RUN)" --sources $(TURNAROUND_SOURCES) \
 	  --netlist $(HANDOFF_NETLIST_aenc) --partition $(HANDOFF_NETLIST_quant) $(NETLIST_MODEL_ARGS) \
 	  --limit $(TURNAROUND_LIMIT) --plan $(ROOT)/doc/bus_plan.rst \
 	  --rtl-run $(INTEG_SIGNOFF_aenc)/report.json,$(INTEG_RUN_aenc) \

@@ -28,8 +28,8 @@ def defined_modules(path):
     return set(re.findall(r"^\s*module\s+\\?(\w+)", path.read_text(errors="replace"), re.M))
 
 
-def lanes():
-    text = (ROOT / "rtl/aenc_cfg_pkg.sv").read_text()
+def lanes(sources):
+    text = (sources / "rtl/aenc_cfg_pkg.sv").read_text()
     match = re.search(r"`define\s+AENC_LANES\s+(\d+)", text)
     if not match:
         fail("rtl/aenc_cfg_pkg.sv defines no AENC_LANES")
@@ -104,7 +104,7 @@ def simulate(args, log, case, bench):
     print(f"turnaround: workload run ({case}) on {args.netlist} + {args.partition}")
     start = time.monotonic()
     try:
-        code = subprocess.run(command, cwd=ROOT).returncode
+        code = subprocess.run(command, cwd=args.sources).returncode
     except OSError as problem:
         fail(f"cannot start the simulation: {problem}")
     return code, time.monotonic() - start
@@ -120,6 +120,8 @@ def main():
                         help="model library, used for modules that no source defines")
     parser.add_argument("--define", action="append", default=[])
     parser.add_argument("--limit", type=float, default=7200, help="seconds")
+    parser.add_argument("--sources", type=Path, default=ROOT,
+                        help="folder of the bench, its cases and the RTL's settings, such as an ECO's patched copy")
     parser.add_argument("--plan", type=Path, required=True, help="the bus plan with the loop's stations")
     parser.add_argument("--rtl-run", required=True, help="REPORT_JSON,RUN: sign-off run of the RTL bench")
     parser.add_argument("--gatesim", action="append", default=[],
@@ -135,7 +137,7 @@ def main():
         fail(f"{args.netlist} holds the partition's logic; give the chip's own netlist")
     if "aenc_quant" not in defined_modules(args.partition):
         fail(f"{args.partition} defines no aenc_quant")
-    bench = [ROOT / name for name in BENCH]
+    bench = [args.sources / name for name in BENCH]
     for path in [args.netlist, args.partition] + args.source + args.library + bench:
         if not path.is_file():
             fail(f"missing {path}")
@@ -150,7 +152,7 @@ def main():
         others.append((label, run, figures, count))
 
     # The workload run of the sign-off list, at this build's LANES
-    count = lanes()
+    count = lanes(args.sources)
     case = "workload" if count == 4 else f"workload_l{count}"
     args.out.mkdir(parents=True, exist_ok=True)
     if args.from_log:
