@@ -21,8 +21,10 @@ The delivered layout is release 1.5's. The chip is R17, which is release
 patch kept the die, the pins, the supplies' wiring and every macro and pad
 (sign-off's frozen check, S38), so the geometry below was measured on R11 and
 R8 (S30, S29) and holds for R17. The other figures come from the runs of R17
-and R8 named in the table. ``flat`` and ``ir`` are ``make flat_timing`` and
-``make ir_split`` on the layouts of S44 and S43.
+and R8 named in the table: S50 is the chip's release run and S45 the
+partition's whole sign-off, both on layouts rebuilt from a clean checkout.
+``flat`` and ``ir`` are ``make flat_timing`` and ``make ir_split`` on the
+layouts of S46 and S45.
 
 .. table:: Layout figures
 
@@ -40,14 +42,14 @@ and R8 named in the table. ``flat`` and ``ir`` are ``make flat_timing`` and
    core, kept free)                     2,317.44 to 2,752.32 um and y =
                                         340.20 to 774.90 um
    partition outline                    665.28 x 895.86 um                   S29
-   setup slack, slow corner             +0.510 ns (chip), +1.378 ns          S42, S43
+   setup slack, slow corner             +0.510 ns (chip), +1.378 ns          S50, S45
                                         (partition)
-   hold slack, fast corner              +0.113 ns (chip), +0.133 ns          S42, S43
+   hold slack, fast corner              +0.113 ns (chip), +0.133 ns          S50, S45
                                         (partition)
    flat timing across the levels        setup +0.510 ns, hold +0.113 ns      flat
-   power, workload                      24.9 mW, of which 4.3 mW in the      S44, S29
+   power, workload                      25.0 mW, of which 4.3 mW in the      S50, S45
                                         partition
-   static IR drop                       0.350% VDD and 0.231% VSS (chip),    ir
+   static IR drop                       0.350% VDD and 0.232% VSS (chip),    ir
                                         0.034% VDD and 0.035% VSS
                                         (partition)
    scan chains                          1,715, 1,715, 1,715 and 1,714        R17
@@ -55,9 +57,7 @@ and R8 named in the table. ``flat`` and ``ir`` are ``make flat_timing`` and
    ===================================  ===================================  ========
 
 The bond list and the bus plan are generated from the layout by
-``make handoff``, which has not been run on R17. Both still come from
-release 1.4's runs S32 and S31. The patch changed no pad, pin or macro, so
-the bond list holds for R17.
+``make handoff``, here from R17 and R8 as S50 and S45 judged them.
 
 Pads and supplies
 =================
@@ -112,7 +112,7 @@ Clocks
    clock         nominal        limits
    ============  =============  ========================================================
    ``clk``       85 MHz         at least 80.3 MHz for the throughput and at most
-                 (11.764 ns)    88.8 MHz for timing at the slow corner (S42)
+                 (11.764 ns)    88.8 MHz for timing at the slow corner (S50)
    ``tdm_bclk``  12.288 MHz     256 bit clocks a frame, asynchronous to ``clk``, at
                                 most 13.0 MHz with ``clk`` at 85 MHz
    ``spi_sclk``  up to 10 MHz   mode 0, runs only during a transfer
@@ -175,18 +175,16 @@ the same worst channel-block as the RTL.
    design simulated                            run          turnaround      worst channel-
                                                             (cycles)        block (cycles)
    ==========================================  ===========  ==============  ===============
-   RTL                                         S42 bench    8               13,376
-   chip's routed netlist of R11, partition's   S30 gatesim  8               13,376
+   RTL                                         S50 bench    8               13,376
+   chip's routed netlist (R17), partition's    S50 gatesim  8               13,376
    RTL
-   partition's routed netlist (R8), chip's     S29 gatesim  8               13,376
+   partition's routed netlist (R8), chip's     S45 gatesim  8               13,376
    RTL
-   both routed netlists (R11, R8)              turnaround   8               13,376
+   both routed netlists (R17, R8)              turnaround   8               13,376
    ==========================================  ===========  ==============  ===============
 
-The three netlist rows are release 1.4's. ``make turnaround`` has not been run
-on R17. Its routed netlist passed sign-off's gate-level simulation (S42), and
-the patch changed only the transform's fold and window addressing, outside
-the loop.
+The workload here is the chip's present one (the ECO's patched bench and
+cases). The last row took 474 s.
 
 The plan allows at most 8 cycles of turnaround and 14,166 cycles a
 channel-block.
@@ -200,7 +198,7 @@ registers change only in the ``clk`` cycle after ``out_clk`` rises, so
 least 23.5 ns before each rising edge of ``out_clk`` and are held to that
 edge. The receiver samples on the rising edge. This budget was timed from the
 ``out_clk`` pin to the data pins with 10 pF on every output, and passes at all
-three corners (S42). Both ``out_clk`` and the data leave through the same pad
+three corners (S50). Both ``out_clk`` and the data leave through the same pad
 type into the same load, so a difference in board trace delay between them
 adds to or takes from this margin.
 
@@ -249,18 +247,17 @@ IR drop
 Static drop is budgeted at 3% of each supply rail in all, shared as 2% at the
 chip level and 1% inside the partition, since the two drops add for the
 partition's cells. The IR split found 0.350% (4.20 mV) on VDD at the chip
-level at the workload's 24.9 mW (S44) and at most 0.035% (0.42 mV) inside the
+level at the workload's 25.0 mW (S46) and at most 0.035% (0.42 mV) inside the
 partition. A later die that adds blocks on the same supply pads has to keep
 its own drop at the chip level within the 2% share.
 
 Known misses and weaknesses
 ===========================
 
-The partition is signed off (S43 from a clean checkout, with S29 and S31 of
-the same layout). The chip is not: R17's whole sign-off from a clean checkout,
-S44, ends SIGNOFF OPEN on the first three items below, each a row in
-signoff/pending. Its release run S42 failed on the same three and was killed
-for memory in its last check, DRC, so R17 has no whole release run yet.
+The partition is signed off (S45 from a clean checkout, with S29 and S31 of
+the same layout). The chip is not: R17's release run S50, on the layout
+rebuilt from a clean checkout, ends SIGNOFF FAIL on the first three items
+below and on nothing else (DRC and LVS pass), each a row in signoff/pending.
 ``make handoff`` therefore reports the chip's verdict as not passed.
 
 .. table:: Open items
@@ -268,7 +265,7 @@ for memory in its last check, DRC, so R17 has no whole release run yet.
    ===================================  ===========================================================
    item                                 reason
    ===================================  ===========================================================
-   mutants at the chip                  23 of 30 caught against a bar of 26 (S44). One survivor
+   mutants at the chip                  23 of 30 caught against a bar of 26 (S50). One survivor
                                         is proved unable to reach a port, two are caught by the
                                         bench's unit port rules on the RTL but not in sign-off's
                                         flattened netlist, two need resets that the pins cannot
@@ -289,7 +286,7 @@ for memory in its last check, DRC, so R17 has no whole release run yet.
                                         at the slow corner on release 1.4's R11 (``make
                                         clocks``, not run on R17), against the 0.20 ns aimed
                                         for; the east region arrives early (runs/clocks.rst).
-                                        Timing passes with it at every corner (S42).
+                                        Timing passes with it at every corner (S50).
    data slews                           No data limit below the cells' own: 254 data nets exceed
                                         1.263 ns at the slow corner, up to 2.328 ns, on R11
                                         (S30's parasitics, runs/slews.txt, not measured on R17),
@@ -311,29 +308,28 @@ layouts and outputs, then checks every view against the run that it comes
 from and writes ``manifest.txt`` beside them with each file's sha256. The run
 names default in integ.mk (``INTEG_RUN_aenc``, ``INTEG_RUN_quant``) to those
 of ``make signoff`` and are given on make's command line for other runs. The
-views have not been built from R17. The last ones came from release 1.4's
-release runs S32 (R11) and S31, so their chip GDS, LEF, netlists and
-parasitics are not the delivered layout's.
+views come from the chip's release run S50 (R17) and the partition's run S45
+(R8).
 
 .. table:: Views
 
    ==================================  ===========================================  ==========  =====================================
    file                                use                                          run         checked against the run
    ==================================  ===========================================  ==========  =====================================
-   ``gds/aenc_chip.gds``               the chip for the mask shop, with seal ring   S32         hash of the judged GDS, top cell,
+   ``gds/aenc_chip.gds``               the chip for the mask shop, with seal ring   S50         hash of the judged GDS, top cell,
                                        and fill                                                 extent, seal ring, fill on every
                                                                                                 layer with a density rule
-   ``gds/aenc_quant.gds``              the partition's layout, for a later die      S31         hash, top cell, extent, its own fill
-   ``lef/aenc_chip.lef``               the chip as a block of a later die           S32 (DEF)   size and pins of the judged DEF
-   ``lef/aenc_quant.lef``              the partition's abstract                     S32, S31    hash of the LEF that S32 read, size
-                                                                                                and pins of S31's layout
-   ``lib/aenc_quant_CORNER.lib``       the partition's timing at each corner        S32         hash, voltage and temperature of
+   ``gds/aenc_quant.gds``              the partition's layout, for a later die      S45         hash, top cell, extent, its own fill
+   ``lef/aenc_chip.lef``               the chip as a block of a later die           S50 (DEF)   size and pins of the judged DEF
+   ``lef/aenc_quant.lef``              the partition's abstract                     S50, S45    hash of the LEF that S50 read, size
+                                                                                                and pins of S45's layout
+   ``lib/aenc_quant_CORNER.lib``       the partition's timing at each corner        S50         hash, voltage and temperature of
                                                                                                 the corner, pins of the LEF
-   ``verilog/aenc_chip.v``,            final netlists without and with supply       S32, S31    ports against the layout's pins,
+   ``verilog/aenc_chip.v``,            final netlists without and with supply       S50, S45    ports against the layout's pins,
    ``verilog/aenc_quant.v``            ports (``_pg.v``)                                        every instance in the judged DEF
-   ``spef/TOP_CORNER.spef``            parasitics of each level at each corner      S32, S31    design name, total wire capacitance
+   ``spef/TOP_CORNER.spef``            parasitics of each level at each corner      S50, S45    design name, total wire capacitance
                                                                                                 of the run's extraction
-   ``sdc/TOP_MODE.sdc``                constraints of each level in the             S32, S31    hash of the SDC that the run read
+   ``sdc/TOP_MODE.sdc``                constraints of each level in the             S50, S45    hash of the SDC that the run read
                                        ``func`` and ``shift`` modes
    ``doc/bond_list.rst``,              bond list and pad order, for the package     generated   equal to the committed copy
    ``doc/bond_list.csv``
