@@ -160,3 +160,46 @@ still fails on another layout. make signoff took 6,653 s (111 minutes), beside
 CI for its first 47, and failed on the
 chip's sign-off run and the bus plan.
 
+Record and release run
+======================
+
+The new configuration's figures went into runs/signoff.csv with
+``--record`` (S47: bench, size, placement, routing, power, slack and sdc;
+S48: constrained and exceptions), the same values as the chip's rows. A
+release run in the working tree (S49) was stopped after LVS reported
+``inside/aenc_quant: nothing shows that this macro is clean``: that tree's
+partition GDS is a rebuild of R8 with other time stamps, not the file that
+S45 signed off. S50 ran in the clean clone of make signoff, with the lock:
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed
+   PASS  frozen       7 of 7 items passed
+   PASS  slack        48 of 48 items passed
+   PASS  lvs          29 of 29 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  record       18 of 18 items passed
+   FAIL  routing      5 of 6 items passed      (top_layer, pending tool: row)
+   FAIL  rtl          5 of 6 items passed      (registers, pending tool: row)
+   FAIL  mutants      1 of 2 items passed      (23 of 30, pending row)
+   SIGNOFF FAIL aenc_eco (not signed off): 29 passed; failed: mutants, rtl, routing
+
+A release run fails where anything is open, so S50 fails only on the three
+pending rows; it took 52 minutes alone.
+
+Integration and hand-off
+========================
+
+``make integ`` on S50 and S45 passed (flat timing setup +0.510 ns, hold
++0.113 ns; IR split within every share) and rewrote doc/bus_plan.rst. The
+first ``make handoff`` failed in its turnaround run: it simulated R17's
+netlist with the tree's bench and cases, which are the frozen design's, and
+block 0 differed on every channel. scripts/turnaround.py now takes the
+patched copy (``--sources``), and the workload on both routed netlists then
+passed: 8 cycles of turnaround and 13,376 a channel-block, as the RTL and
+both gate-level runs give. The hand-off holds 27 files; its one failure is
+the chip's verdict (runs/handoff.txt).
+
+CI of e5519cb from a clean clone with an empty HOME:
+13 of 13 steps in 2,304 s, beside the hand-off runs.
+

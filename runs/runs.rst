@@ -166,6 +166,15 @@ run's record is the section named in the last column.
                   configuration on R17 rebuilt: FAIL
                   on record (no row for aenc_eco),
                   open on the three rows
+   S47     aenc   --record, bench, size, placement,    +0.510     0       +0.113 (fast)    -         -    -         eco-form.rst
+                  routing, power, slack and sdc
+   S48     aenc   --record, constrained, exceptions    -          -       -                -         -    -         eco-form.rst
+   S49     aenc   --release in the working tree:       +0.510     0       +0.113 (fast)    -         -    -         eco-form.rst
+                  stopped; its partition GDS was not
+                  the one S45 signed off (lvs error)
+   S50     aenc   --release of R17 rebuilt from a      +0.510     0       +0.113 (fast)    -         0    -         eco-form.rst
+                  clean checkout: FAIL on the three
+                  pending rows only
    ======  =====  ===================================  =========  ======  ===============  ========  ===  ========  ====================
 
 Utilization is of the rows open to cells (P and R runs) or of the core (S
