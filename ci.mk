@@ -104,7 +104,8 @@ ci-targets-aenc: ci-flow-aenc
 	@touch $(CI_PASSED)/targets-aenc
 
 # The memory and unit port rules, which sign-off's bench may not carry since
-# they reach inside the design: the six runs on the RTL with the rules bound
+# they reach inside the design: the six runs, the pace run, and all seven
+# again from all ones, on the RTL with the rules bound
 ci-rules:
 	@echo "ci: bench runs with the memory and unit port rules"
 	@$(CHIP_SOURCE)

@@ -261,8 +261,8 @@ than the transform, and the packer finishes the last chunk after it.
    LANES  passes of each               ``clk`` cycles    time at 85 MHz
           channel-block
    =====  ==========================  ================  ==========================
-   2      96 (the most)               about 433,800     about 5.10 ms
-   4      96                          about 237,200     about 2.79 ms
+   2      96 (the most)               about 431,200     about 5.07 ms
+   4      96                          about 234,600     about 2.76 ms
    2      6 (the fewest), short       about 84,700      about 1.00 ms
           blocks forced
    2      6, long blocks forced       about 92,900      about 1.09 ms
@@ -273,7 +273,8 @@ than the transform, and the packer finishes the last chunk after it.
 With 96 passes the quantizer sets the pace. Its 32 jobs of
 ``passes x (256 / LANES + 8) + 320`` cycles take 428,032 cycles at LANES 2 and
 231,424 at LANES 4, and the transform and masking of channel 0 ahead of them
-and the packer's last chunk after them add a few thousand more. With the
+and the packer's last chunk after them add 3,150 more in the testbench's pace
+run (431,181.5 and 234,573.5 cycles). With the
 fewest passes the transform sets the pace, at the plan's cycles for one
 channel-block (Stages). Its 32 channel-blocks take 32 x 2,602 = 83,264
 cycles when ``CFG.BLOCK_MODE`` forces short blocks, 32 x 2,858 = 91,456 when
@@ -282,8 +283,12 @@ detector chose (silence, for example). The slot hand-over, masking and
 quantizing of channel 31 and the packer add about 1,450. The slot handshake
 into ``clk`` and the phase of ``out_clk`` add a few ``clk`` cycles of spread.
 Because the masking and packer figures are approximate and the passes depend
-on the audio, the testbench does not check the latency to the cycle. Even the
-worst case stays below one block period (453,333 cycles).
+on the audio, the testbench does not check the latency to the cycle. Its pace
+run, with 96 passes in every channel-block, checks a bound instead: the burst
+must start within the transform of channel 0, the plan's 400 cycles of
+masking, the 32 jobs and its 350 cycles of packing, which is 431,640 cycles at
+LANES 2 and 235,032 at LANES 4. Even the worst case stays below one block
+period (453,333 cycles).
 
 Where requests meet
 ===================

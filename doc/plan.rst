@@ -917,7 +917,9 @@ keeps the frozen design's RTL, bench cases, model and chip scripts (release
 itself is a patch in eco/ (eco/short_fold.patch, release 1.5's short fold, in
 the RTL, the model, the cases and the bench), and the ECO is its own level,
 ``aenc_eco`` (flow/aenc_eco/config.mk, which includes the frozen
-configuration):
+configuration). A test added later that holds for both designs, with no RTL
+change, goes into the tree and not into the patch (the pace case and run,
+and the bench's start from all ones; tb/README.rst). The ECO's steps:
 
 #. make applies the patches to a copy of rtl, tb, tests, model and sim
    (``make LEVEL=aenc_eco source``, scripts/eco_source.py). Synthesis,
