@@ -29,7 +29,10 @@ The grant fault never lets a word into a full slot: a slot being filled is
 full only when all four are, so the slot that the fault reads is full too.
 From zeros the bank fault's ``load_bank`` starts at 0, and the runs' resets
 fall between blocks, after a whole number of blocks of 32 commits, when it is
-0 again.
+0 again. A probe bound to ``aenc_quant`` in a copy of the bench (not in the
+tree) counted the commits before each fall of the partition's reset: 32
+before each of the five in the resets run, 64 before the steady run's, none
+before the four of the registers run.
 
 Runs
 ====
