@@ -87,6 +87,10 @@ The pace run's own premise was seen failing on the passes case
 (``+test=pace +case=passes``): channels 16 to 31 take 1,136 quantizer
 cycles against 2,858 transform cycles, and the run fails on each.
 
+CI from a clean clone of 20bf144 with an empty HOME: 13 of 13 steps in
+3,069 s. Its rules step ran the 14 runs in 105.2 s, all passing (pace
+431,181.5 cycles from both starts).
+
 What these runs do not give
 ===========================
 
